@@ -1,0 +1,327 @@
+Pauillac-IOCB specification
+===========================
+
+Pauillac-IOCB takes line-sized writes from eight camera and display streams and
+commits them as coherent CHI writes at 900 MHz. Each stream has its own AXI4
+write port and clock. Its partition (``iocb_port``) crosses the beats into the
+core clock, merges them into 64-byte lines and queues the line descriptors. The
+line data waits in one SRAM per stream at the top (``iocb``). A deadline
+scheduler at the top picks one line every two core cycles, sends one CHI write
+for it, and reads the line's two rows out of the SRAM when the home node asks
+for the data.
+
+Ports, registers, flits and every outcome seen from outside are given in the
+interface document (``doc/interface.rst``). This page explains how the design
+gets there, so that the RTL, the flow and the reviews share one picture.
+
+Levels and names
+----------------
+
+===========================  ==================================================
+item                         name
+===========================  ==================================================
+top level                    ``iocb``
+port partition (hardened)    ``iocb_port``, instances ``u_port0`` to ``u_port7``
+line store wrapper           ``iocb_line_ram`` around ``fakeram7_64x256``,
+                             instances ``u_ram0`` to ``u_ram7``
+clock gate wrapper           ``iocb_clock_gate`` (ICG cell)
+synchronizer wrapper         ``iocb_sync`` (two flip-flops)
+reset synchronizer           ``iocb_reset_sync``
+modes                        ``func``, and ``shift`` (scan shift at 100 MHz on
+                             every clock, ``scan_en`` and ``test_mode`` at 1)
+===========================  ==================================================
+
+Sizes
+-----
+
+The lines per stream (parameter ``LINES`` of ``iocb_port``) may be 24 to 32.
+The planned value is 32 and the choice is made from the first synthesis (see
+`Size record`_). The slot index is 5 bits for any value.
+
+Data flow
+---------
+
+A write enters its partition on the stream clock, is split into 16-byte beats
+and crosses into the core clock through an 8-entry asynchronous FIFO. The core
+side merges beats into one open line per plane. A closed line moves into the
+write buffer, takes the next ring slot and is written into the top's SRAM as
+two 256-bit rows. When both rows are acknowledged the line is ready and can be
+offered. The two oldest ready lines that have not been picked are offered to the
+scheduler. A pick pops the head, sends the CHI request and allocates a tracker
+entry. The home node's DBIDResp starts the read of the two rows, and the data
+goes out as two flits. When Comp has also arrived, the top tells the partition
+on ``done_`` and the slot is freed once every older slot has completed.
+
+Partition units
+~~~~~~~~~~~~~~~
+
+============================  =========  ======================================
+unit                          clock      work
+============================  =========  ======================================
+``iocb_axi_front``            stream     AW and W acceptance, beat addresses,
+                                         checks, B list of 8 writes in AW order
+``iocb_strm_fifo``            both       8 beats of 169 bits (address, data,
+                                         plane, write, last, fence), Gray
+                                         pointers through ``iocb_sync``
+``iocb_resp_path``            both       B releases from core to stream as a
+                                         Gray count
+``iocb_port_ctrl``            both       run and clear handshake of the FIFO and
+                                         response path
+``iocb_line_merge``           core       three open lines, idle timers, write
+                                         buffer and the two row writes
+``iocb_line_queue``           core       ring of ``LINES`` slots, offers, pops,
+                                         completions and fence releases
+============================  =========  ======================================
+
+Top units
+~~~~~~~~~
+
+============================  =========  ======================================
+unit                          clock      work
+============================  =========  ======================================
+``iocb_line_ram`` (8)         core       SRAM wrapper
+``iocb_line_store``           core       read-first port arbiter per SRAM, row
+                                         write tags and acknowledges, read data
+                                         registers beside each SRAM
+``iocb_commit_sched``         core       offer copies, two-stage pick
+``iocb_tracker``              core       16 outstanding writes, protocol credits
+``iocb_chi_link``             core       link activation and link credits
+``iocb_read_path``            core       DBIDResp queue, SRAM reads, read data
+                                         collection, data flits
+``iocb_apb_regs``             pclk       registers and the copy request
+``iocb_cfg_sync``             core       core copy of the registers
+``iocb_gate_ctrl``            core       enable registers of the ten gates
+============================  =========  ======================================
+
+Pipelines
+---------
+
+Commit pick
+~~~~~~~~~~~
+
+The pick is a two-stage pipeline on a fixed two-cycle cadence, with no
+multicycle path.
+
+=====  ==========================================================================
+stage  work
+=====  ==========================================================================
+A      For each stream the candidate (the head copy, or the next copy when the
+       head was popped and the copy has not caught up) is compared with the 16
+       tracker addresses, and its urgency is computed. Results are registered.
+B      The winner is chosen (urgent by earliest deadline, else round-robin), the
+       tracker entry is written, the request flit is formed and the pop is
+       registered.
+=====  ==========================================================================
+
+The next pick's stage A comes in the cycle after stage B and reads the new
+tracker entry from its register, so no bypass is needed. A pop reaches the
+partition a cycle after stage B and the new offer returns to the top's copy
+two cycles after that, so the scheduler keeps a copy of the head and the next
+line of each stream, with a flag that says the head was popped. A stream picked
+in one pick cannot be picked in the next one. Its next pick (two picks later)
+uses the copy of the next line. One stream alone therefore commits one line
+every four core cycles, and two or more streams reach one line every two.
+
+Read path, DBIDResp to first data flit
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=====  =====================  ===============================================
+cycle  where                  work
+=====  =====================  ===============================================
+0      CHI column, south      response flit captured at the pins
+1      top band, centre       tracker read by TxnID gives stream, slot, mask,
+                              responder and DBID
+2      top band               row address and read enable driven to the
+                              stream's SRAM, captured by the SRAM
+3      top band               SRAM read (218 ps typical), data registered
+                              beside the SRAM
+4      band to CHI column     AND-OR collection of the eight read buses,
+                              registered
+5      CHI column, south      flit formed, output register
+6      pins                   first flit out, the second follows in cycle 7
+=====  =====================  ===============================================
+
+A line waiting for data when another is being read, or with fewer than two data
+credits, queues in entry order and is read when the path is free. Reads win the
+SRAM port over row writes. A line is never offered before both of its rows are
+written, so a read cannot overtake its own write.
+
+Tracker lifetime
+~~~~~~~~~~~~~~~~
+
+An entry lives from stage B to the second data flit, about 2 + L + 8 cycles
+for a home node that answers in L cycles. Sixteen entries at one line every two
+cycles allow 32 cycles, so the full rate holds up to L = 22. A slower home node
+lowers the commit rate to about (L + 10) / 16 cycles a line.
+
+Stream FIFO clear handshake
+---------------------------
+
+The stream side (S) and the core side (C) of each FIFO and response path are
+cleared together by a handshake, because a pointer must never jump while the
+other side uses it. Neither reset clears a pointer directly.
+
+- S holds one request bit. Its own reset sets it, so a stream reset starts a
+  clear, and S stops taking writes.
+- C holds a two-bit state that moves one bit at a time through RUN (11),
+  DRAIN (10), HALT (00) and ACKED (01). Under its reset it steps towards HALT
+  one bit at a time, so the state never shows a false value across the
+  synchronizer.
+- C in RUN that sees the request stops reading, closes its open lines, drops
+  its pending B releases and goes to DRAIN. In HALT it clears the read pointer
+  and the release count, and moves to ACKED.
+- S in a request that sees ACKED clears its write pointer and its copy of the
+  release count, then drops the request. C in ACKED that sees the request low
+  and the synchronized write pointer at 0 goes to RUN. S sees RUN and runs.
+- S running that sees C leave RUN (a core reset) raises the request, marks every
+  write it owes a B as abandoned, and answers them SLVERR in order once it runs
+  again, after discarding their remaining beats.
+
+The pointers therefore change only while the other side ignores them. A core
+reset alone and a stream reset alone both end in the same clear.
+
+Top internals
+-------------
+
+The top's commit engine (``iocb_commit``, holding ``iocb_commit_sched``,
+``iocb_tracker``, ``iocb_read_path`` and ``iocb_chi_link``) meets the rest of the
+top at the ports below. Arrays are packed, indexed by stream.
+
+=======================  =====  ==========  ===================================
+port                     dir    width       description
+=======================  =====  ==========  ===================================
+``clk_core``             in     1           ungated core clock
+``clk_sched``            in     1           behind the scheduler gate
+``rst_n``                in     1           synchronized core reset
+``head_valid``           in     8           partitions' ``line_head_*``, raw,
+``head_addr``            in     8 x 34      captured inside
+``head_mask``            in     8 x 4
+``head_deadline``        in     8 x 14
+``head_slot``            in     8 x 5
+``next_*``               in                 partitions' ``line_next_*``, same
+``pop``                  out    8           to ``line_pop``, registered
+``done_valid``           out    8           to ``done_valid``, registered
+``done_slot``            out    8 x 5       to ``done_slot``, registered
+``read_enable``          out    8           one-hot SRAM read, registered
+``read_row``             out    6           row of that read, registered
+``read_data``            in     256         collected row, valid three cycles
+                                            after ``read_enable``
+``cfg_class``            in     8           core copy of the registers
+``cfg_window``           in     8 x 13
+``cfg_node_id``          in     7
+``cfg_hn0``, ``cfg_hn1`` in     7 each
+``cfg_hn_bit``           in     6
+``now``                  in     14          core time
+``sched_busy``           out    1           a tracker entry is in use
+``data_busy``            out    1           an entry waits for data, or a read
+                                            is in flight
+``status_*``             out    1 each      TX_RUN, RX_RUN, UNEXPECTED,
+                                            RESP_ERR, GRANT_UNKNOWN
+``chi_*``                                   the CHI port
+=======================  =====  ==========  ===================================
+
+The line store (``iocb_line_store``) owns the eight SRAM wrappers, the row
+write tags and acknowledges, the read data registers beside each SRAM and the
+collection register. A row write of stream ``s`` is acknowledged in a cycle in
+which ``read_enable[s]`` is low and the line store gate is open. ``read_enable``
+is visible in cycle 2 of the read path, the SRAM captures it at the end of that
+cycle, the register beside the SRAM loads at the end of cycle 3 and the
+collection register at the end of cycle 4, so ``read_data`` is valid in cycle 5.
+
+A gate stays open for one edge after its enable register falls, because the
+register is sampled by the gate's latch. Registers behind a gate must therefore
+be set only in cycles in which the gate's condition holds, and a register that
+must see an input at any time (the response flit, link credits, protocol
+credits, the time value in a partition) sits on the ungated clock.
+
+Clocks
+------
+
+``clk_core`` enters on the north edge at the centre. A planned trunk runs east
+and west along the top band on M6 and M7 at double width and spacing and ends at
+ten regional gates: one inside each partition beside its ``clk_core`` pin on
+the partition's north edge, and the line store and scheduler gates at the band
+centre. Each gate is at most 200 ps from the root.
+
+================  ===================================  ======================
+gate              enable (registered, reset to 1)      behind it
+================  ===================================  ======================
+partition (8)     FIFO not empty, open lines, ring     the partition's core
+                  not empty, row write pending, a      units
+                  clear in progress
+line store        a row write requested by any         SRAM clocks, read data
+                  partition, a tracker entry waiting   registers, write tags
+                  for data, a read in flight
+scheduler         an offer from any stream, or a       offer copies, pick,
+                  tracker entry in use                 tracker
+================  ===================================  ======================
+
+Each gate's enable register is an ordinary leaf on an ungated branch, placed
+beside its gate and balanced with the region's leaves. Its input gets a whole
+cycle and its output goes to the gate's enable pin with no logic. An enable set
+in cycle t opens the gate for the edge that ends cycle t+1, so each region
+wakes one cycle after its condition appears. The line store acknowledges a row
+write only while its gate is open. The ungated ``clk_core`` flip-flops are the
+enable registers, the synchronizers, the configuration copy and the CHI link
+layer with the read collection register, well under the 10% allowed.
+
+Every enable register resets to 1, so each region is clocked during its
+domain's reset. The SRAM clock pins are clocked about 60 ps ahead of the
+flip-flops that drive them, which covers the SRAM's 50 ps hold without hold
+buffers on its inputs. Each stream clock enters on the south edge with its
+stream's pins and feeds only its own partition. ``pclk`` enters on the north
+edge with APB. All clocks are asynchronous to each other. In ``shift`` every
+clock runs at 100 MHz, ``test_mode`` holds every gate open, and each scan chain
+stays within one clock domain. Flip-flops use a synchronous reset after the
+synchronizers, because ASAP7 has no scan flip-flop with an asynchronous reset.
+
+Clock-domain crossings
+~~~~~~~~~~~~~~~~~~~~~~
+
+==============================  ==========  ===================================
+signal                          scheme      note
+==============================  ==========  ===================================
+resets                          reset       ``iocb_reset_sync`` in each domain
+FIFO write pointer (Gray)       synchronizer S to C
+FIFO read pointer (Gray)        synchronizer C to S
+B release count (Gray)          synchronizer C to S
+clear request, C state          synchronizer one bit, and two bits that change
+                                            one at a time
+FIFO words                      qualified   read behind the synchronized
+                                            write pointer
+``cfg_valid``                   synchronizer core to stream
+copy request and acknowledge    synchronizer pclk to core and back
+configuration words             qualified   copied behind the request
+core up, STATUS bits            synchronizer core to pclk
+==============================  ==========  ===================================
+
+Floorplan
+---------
+
+The first cut, from the plan's estimates, is replaced by measured figures at
+the first synthesis (see ``runs/``).
+
+The partitions stand in one row along the south edge, streams 0 to 3 west and 4
+to 7 east. Between stream 3 and stream 4 a column of top logic carries the CHI
+port down to its pins. A strip of top logic along the south edge holds the port
+buffers. The top band holds the SRAM row, each SRAM above its own partition, the
+read collection along it, and the scheduler, tracker and registers at its
+centre.
+
+The SRAMs are not turned. ASAP7 is a FinFET process in which every fin and gate
+runs in one direction, and a macro turned by 90 degrees would put its own
+devices across it. Only mirrored placements (R0, MY) are used, in pairs whose
+pin edges face a shared channel. The band is then about 51 um high, and with
+partitions at 58% the top's own area holds its cells and SRAMs at about 40%,
+short of the 52% target. That miss is listed with this reason.
+
+Partitions route on M1 to M5 with power pins on M5. The top routes on M1 to M7,
+and only on M6 and M7 over the partitions. M8 and M9 carry power. Static drop
+is shared out as 1.0% inside a partition and 2.0% at the top. The top's grid is
+fed along the M9 straps under the SoC's bump pads, with denser M8 and M9 straps
+over the SRAM row, where each active SRAM is taken at 3 mW.
+
+Size record
+-----------
+
+Filled in from the first synthesis.

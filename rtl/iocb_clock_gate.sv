@@ -1,0 +1,16 @@
+// Regional clock gate: the kit's integrated clock gate cell
+module iocb_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_mode,
+  output logic gclk
+);
+
+  ICGx2_ASAP7_75t_L u_icg (
+    .CLK  (clk),
+    .ENA  (enable),
+    .SE   (test_mode),
+    .GCLK (gclk)
+  );
+
+endmodule

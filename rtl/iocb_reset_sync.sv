@@ -1,0 +1,22 @@
+// Reset synchronizer: asserts at once, releases on the second clock edge
+module iocb_reset_sync (
+  input  logic clk,
+  input  logic rst_n,
+  output logic rst_sync_n
+);
+
+  // These two flip-flops are the only ones with an asynchronous clear, and
+  // stay off the scan chains because the kit has no scan twin for them.
+  logic [1:0] shift_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      shift_q <= 2'b00;
+    end else begin
+      shift_q <= {shift_q[0], 1'b1};
+    end
+  end
+
+  assign rst_sync_n = shift_q[1];
+
+endmodule
