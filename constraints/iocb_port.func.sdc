@@ -1,0 +1,83 @@
+# iocb_port, functional mode (ps, fF)
+
+# clk_core
+create_clock -name clk_core -period 1111 [get_ports clk_core]
+set_clock_uncertainty -setup [expr {0.03 * 1111}] [get_clocks clk_core]
+set_clock_uncertainty -hold 8 [get_clocks clk_core]
+
+# clk_strm
+create_clock -name clk_strm -period 1667 [get_ports clk_strm]
+set_clock_uncertainty -setup [expr {0.03 * 1667}] [get_clocks clk_strm]
+set_clock_uncertainty -hold 8 [get_clocks clk_strm]
+
+# Test inputs
+# Scan shift is off and the clock gates follow their enables.
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set core_clock [at_mean_arrival clk_core]
+set stream_clock [at_mean_arrival clk_strm]
+
+# AXI stream port
+# The top's port buffers and the strip between the die edge and the
+# partition take 50 ps of the stream budgets (750 ps in, 670 ps out).
+set stream_inputs [get_ports strm_* -filter "direction == input"]
+set stream_outputs [get_ports strm_* -filter "direction == output"]
+set_input_delay {*}$stream_clock -max 800 $stream_inputs
+set_input_delay {*}$stream_clock -min 0 $stream_inputs
+set_output_delay {*}$stream_clock -max 720 $stream_outputs
+set_output_delay {*}$stream_clock -min 0 $stream_outputs
+
+# Core side ports
+# Each of these ports is a flop at both ends, and the top keeps the whole
+# cycle for its wire. We leave 200 ps inside the partition at either end:
+# 1111 - 33 (uncertainty) - 200 = 878 ps outside, of which the far end's own
+# 200 ps leaves the top about 680 ps of wire and buffers.
+set core_inputs [get_ports {ram_wr_ack line_pop done_* cfg_*}]
+set core_outputs [get_ports {ram_wr_* line_head_* line_next_*} -filter "direction == output"]
+set_input_delay {*}$core_clock -max 878 $core_inputs
+set_input_delay {*}$core_clock -min 0 $core_inputs
+set_output_delay {*}$core_clock -max 878 $core_outputs
+set_output_delay {*}$core_clock -min 0 $core_outputs
+
+# Scan ports
+# The chains are idle in this mode, so their ports take half the period.
+set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2]}]
+set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2]}]
+set_input_delay {*}$core_clock -max 555 $core_scan_inputs
+set_input_delay {*}$core_clock -min 0 $core_scan_inputs
+set_output_delay {*}$core_clock -max 555 $core_scan_outputs
+set_output_delay {*}$core_clock -min 0 $core_scan_outputs
+set_input_delay {*}$stream_clock -max 833 [get_ports {scan_in[3]}]
+set_input_delay {*}$stream_clock -min 0 [get_ports {scan_in[3]}]
+set_output_delay {*}$stream_clock -max 833 [get_ports {scan_out[3]}]
+set_output_delay {*}$stream_clock -min 0 [get_ports {scan_out[3]}]
+
+# Raw resets
+# Both resets are asserted at any time and reach only the clear pins of
+# their synchronizers. We bound the wire to one core period and drop the
+# removal check, which the synchronizer makes safe.
+set_max_delay 1111 -ignore_clock_latency -from [get_ports {rst_core_n rst_strm_n}]
+set_false_path -hold -from [get_ports {rst_core_n rst_strm_n}]
+
+# Clock-domain crossings
+# The two clocks are asynchronous. Gray pointers, the B release count, the
+# clear handshake and cfg_valid cross through synchronizers, and FIFO words
+# are read only behind the synchronized write pointer. We keep every crossing
+# within one core period, so that a Gray code never shows two steps at once,
+# and drop the hold check, which has no meaning between unrelated edges.
+set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk_strm] -to [get_clocks clk_core]
+set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_strm]
+set_false_path -hold -from [get_clocks clk_strm] -to [get_clocks clk_core]
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_strm]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay

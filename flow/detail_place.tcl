@@ -1,0 +1,21 @@
+# Port buffers, electrical repair and detailed placement
+
+source flow/load.tcl
+load_stage 6_scan_stitch
+
+# Port buffers
+# buffer_ports passes over test_mode, which case analysis holds, so it gets
+# its buffer by hand.
+buffer_ports -buffer_cell $::env(PORT_BUFFER)
+insert_buffer -buffer_cell $::env(SCAN_BUFFER) -net test_mode \
+  -buffer_name test_mode_buffer -net_name test_mode_buffered
+
+estimate_parasitics -placement
+repair_design
+
+detailed_placement
+optimize_mirroring
+check_placement
+
+report_design_area
+save_stage 7_detail_place

@@ -1,0 +1,84 @@
+# iocb_port layout settings
+
+export DESIGN = iocb_port
+export PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+export RESULTS_DIR = build/iocb_port
+export NETLIST = build/iocb_port/synth/synth.v
+export SDC_FUNC = constraints/iocb_port.func.sdc
+export SDC_SHIFT = constraints/iocb_port.shift.sdc
+export THREADS = 6
+
+# Libraries, slow corner for the flow
+export TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+export CELL_LEFS = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+corner_libs = $(foreach vt,LVT RVT SLVT, \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz)
+export LIB_FILES = $(call corner_libs,SS)
+# Registers stay LVT in repair too.
+export DONT_USE_CELLS = *x1p*_ASAP7_75t_* *xp*_ASAP7_75t_* DFFHQx4_* DFFLQ* DHL* DLL* SDFL* \
+  DFFHQN*_ASAP7_75t_R DFFHQN*_ASAP7_75t_SL SDFH*_ASAP7_75t_R SDFH*_ASAP7_75t_SL \
+  DFFASRHQN*_ASAP7_75t_R DFFASRHQN*_ASAP7_75t_SL
+
+# Floorplan
+# Synthesis gives 3,676 um2 of cells. The scan flops add 512 um2, and taps,
+# port buffers, the scan enable tree and placement repair bring the placed
+# cells to about 4,450 um2. At 58% that takes 7,690 um2 of core, which we keep
+# near the first cut's aspect of 82.5 by 71: 1,508 sites by 350 rows.
+export CORE_WIDTH = 81.432
+export CORE_HEIGHT = 94.5
+export CORE_MARGIN = 1.08
+export UTILIZATION_TARGET = 58
+export UTILIZATION_TOLERANCE = 3
+export SOUTH_PINS = strm_* clk_strm
+export NORTH_PINS = ram_* line_* done_* cfg_* clk_core rst_core_n rst_strm_n scan_* test_mode
+export CENTRED_PINS = clk_core clk_strm
+export PIN_LAYER = M5
+export PIN_CORNER_AVOIDANCE = 2.0
+
+# Keep-outs
+# Bands along the two pin edges hold the port buffers and the flops that
+# face the ports, and are kept at half density to leave room for the wires
+# into about 440 north pins.
+export EDGE_KEEPOUT_DEPTH = 2.16
+export EDGE_KEEPOUT_DENSITY = 50
+export EDGE_KEEPOUT_ALLOWANCE = 10
+
+# Taps
+export TAP_CELL = TAPCELL_ASAP7_75t_R
+export TAP_DISTANCE = 25
+
+# Power grid
+# With M5 straps every 2.976 um the placed design (6.3 mW at the slow corner
+# and an activity of 0.1) drops about 0.5%, half of the partition's share.
+export PDN_STRAP_LAYER = M5
+export PDN_STRAP_WIDTH = 0.12
+export PDN_STRAP_SPACING = 0.072
+export PDN_STRAP_PITCH = 2.976
+export PDN_STRAP_OFFSET = 1.5
+
+# Scan
+# Chains 0 to 2 shift on clk_core and chain 3 on clk_strm. A chain never ends
+# on a synchronizer's first stage.
+export SCAN_CHAINS = clk_core:0 clk_core:1 clk_core:2 clk_strm:3
+export SCAN_SYNC_FIRST_STAGE = *stage1_q*
+export SCAN_ENABLE_FANOUT = 24
+export SCAN_BUFFER = BUFx4_ASAP7_75t_R
+
+# Placement
+export PLACE_DENSITY = 0.64
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M5
+export MAX_SUPPLY_LAYER = M5
+export PORT_BUFFER = BUFx2_ASAP7_75t_R
+
+# Views for the top, one timing view a corner
+export VIEW_CORNERS = ss tt ff
+export LIB_FILES_ss = $(call corner_libs,SS)
+export LIB_FILES_tt = $(call corner_libs,TT)
+export LIB_FILES_ff = $(call corner_libs,FF)

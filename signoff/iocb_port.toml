@@ -1,0 +1,127 @@
+include = "signoff/iocb_port.limits.toml"
+design = "designs/iocb_port.json"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/iocb_port.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/iocb_port.shift.sdc"]
+
+[files]
+synth = "build/iocb_port/synth/synth.v"
+def = "build/iocb_port/7_detail_place.def"
+
+# Port budgets, from the top's: the stream ports less the top's port buffers,
+# and a whole cycle of top wire between flops on the core side
+[[timing.port]]
+name = "strm_*"
+input_ns = [0.0, 0.800]
+output_ns = [0.0, 0.720]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "ram_*"
+input_ns = [0.0, 0.878]
+output_ns = [0.0, 0.878]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "line_*"
+input_ns = [0.0, 0.878]
+output_ns = [0.0, 0.878]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "done_*"
+input_ns = [0.0, 0.878]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "cfg_*"
+input_ns = [0.0, 0.878]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.555]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.555]
+load_ff = 5.0
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 4.0]
+load_ff = 5.0
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the chains are stitched by location after global placement; the RTL leaves scan_in unread and ties scan_out low"
+
+# Crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_strm_n"]
+modes = ["func"]
+reason = "raw resets, asserted at any time and released through iocb_reset_sync in their own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo.write_gray_q*"]
+reason = "FIFO write pointer, Gray coded, stream to core"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo.read_gray_q*"]
+reason = "FIFO read pointer, Gray coded, core to stream"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_resp.count_gray_q*"]
+reason = "B release count, Gray coded, core to stream"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ctrl.request_q*"]
+reason = "clear request, one bit, stream to core"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ctrl.state_q*"]
+reason = "core side clear state, two bits that change one at a time, core to stream"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["cfg_valid_q*"]
+reason = "cfg_valid after its core register, core to stream"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_fifo.entry_q*"]
+reason = "FIFO words, read only behind the synchronized write pointer"
