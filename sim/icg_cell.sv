@@ -1,4 +1,5 @@
 // Behavioural stand-in for the kit's clock gate cell in project simulations
+/* verilator lint_off DECLFILENAME */
 module ICGx2_ASAP7_75t_L (
   input  logic CLK,
   input  logic ENA,
