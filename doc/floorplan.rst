@@ -1,0 +1,187 @@
+Top-level floorplan
+===================
+
+The top ``iocb`` is a long, low die. Its eight partitions (``u_port0`` to
+``u_port7``) stand in one row along the south edge, streams 0 to 3 in the west
+half and 4 to 7 in the east half, with a column of top logic between
+``u_port3`` and ``u_port4`` that carries the CHI port down to its pins. A thin
+strip of top logic under the row holds the port buffers. Above the row, the
+SRAM band holds the eight line store SRAMs, each above its own partition, with
+the read registers beside them and the scheduler, tracker and register file in
+the free stretch at its centre.
+
+The scripts are in ``flow/iocb/``, one file a stage, with every size and
+margin in ``flow/iocb/settings.tcl``. The die is not typed in anywhere: the
+floorplan stage derives it from the partition's abstract and the SRAM's LEF,
+so a new partition size moves the outline with it.
+
+Outline
+-------
+
+The core width is the partition row, and the core height is the south strip,
+a partition and the SRAM band:
+
+.. code-block:: text
+
+   core width  = 8 x partition width + 6 x plain channel + CHI column + 2 x 0.216
+   core height = south strip + partition height + 4.32 + SRAM height + 2.16
+
+Both are rounded up to whole sites (0.054 um) and rows (0.27 um), and the die
+adds 1.08 um on each side. The 0.216 um at each row end lets ``place_macro``
+move a partition by up to a track to bring its pins onto the routing grid.
+
+The CHI column is as wide as its pins need, and at least 25 um. Its 528 pins
+alternate between M5 and M7, each on every second track of its layer (0.096 and
+0.128 um), which is about 18 pins per micron of edge, so the column is 30 um.
+
+==========================  ================  ===================================
+item                        size (um)         from
+==========================  ================  ===================================
+partition                   83.592 x 96.66    the partition's abstract
+SRAM                        33.25 x 46.8      the kit's LEF
+plain channel               4.32              two keep-outs of 2.16
+CHI column                  30.024            528 pins at 18 a micron
+south strip                 4.32              port buffers, 12 rows after the
+                                              keep-out
+partition to SRAM           4.32              routing room for the partition's
+                                              north pins
+SRAM band                   53.46             SRAM, 4.32 below, 2.16 above,
+                                              rounding
+core                        725.112 x 154.44  sum of the above
+die                         727.272 x 156.6   core plus 1.08 a side
+==========================  ================  ===================================
+
+The die comes out at 4.64:1 rather than 5:1. The height is fixed by the
+partition and the SRAM, and the width by the partition row, so the ratio
+follows the partition's shape. A partition of the same area about 10 um wider
+and 10 um lower would give 5:1.
+
+Partition row
+-------------
+
+Partitions stand in R0 at the top of the south strip (y = 5.4 um), 4.32 um
+apart, with the CHI column between x = 348.6 and 378.7 um. Each partition has
+its AXI pins on its south edge and its core side pins on its north edge, so its
+stream's wires run straight down to the die edge and its line store and
+scheduler wires run up into the band. The plain channels carry no cells: the
+keep-out around every macro is half a channel wide (2.16 um), which takes all
+rows out of them.
+
+Every partition has 439 pins on its north edge. Wires from the ones under an
+SRAM must turn before they reach it, so the band starts 4.32 um above the row.
+With 2.16 um the router's estimate put 14% of the die over capacity, worst at
+the partitions' north edges, and with 4.32 um it expects the design to route.
+
+SRAM band
+---------
+
+The SRAMs are not turned (see the specification, Floorplan). Streams 2p and
+2p+1 form a pair whose pin edges face one 21.6 um channel centred over the
+plain channel between their partitions. The even SRAM is mirrored (MY), so its
+pins face east, and the odd one stays in R0 with its pins facing west. Each
+SRAM then sits over the inner end of its own partition, as in this example for
+stream 0 and 1:
+
+.. code-block:: text
+
+   u_ram0 (MY)   43.01 to  76.26    pins on its east edge
+   pin channel   76.26 to  97.86    17.3 um of rows after the keep-outs
+   u_ram1 (R0)   97.86 to 131.11    pins on its west edge
+
+The channel holds the read registers and the row write logic of both SRAMs,
+and the partitions' row write wires come up into it. The router reached every
+pin of a mirrored pair with 8 um between the pin edges (SRAM pin access
+trial, in the run records). At 12.96 um the router's estimate put the
+channels at 162% of capacity once the partitions' wires came in, so the
+channel is 21.6 um.
+
+Between u_ram3 and u_ram4 the band has about 113 um free over the CHI column
+and the inner ends of partitions 3 and 4. The placer puts the register file
+and the configuration copy there and the tracker in the CHI column below, and
+the read collection runs along the band towards them.
+
+Pins
+----
+
+``flow/iocb_pins.order`` lists every port west to east on its edge, and
+``flow/iocb/pin_order.py`` writes it. The south edge holds, in the media hub's
+order, streams 0 to 3, the CHI port, then streams 4 to 7, each stream in AXI
+channel order (its clock, then AW, W and B). A stream's 218 pins are spread
+under the part of its partition's south edge that holds the partition's own
+AXI pins, and the CHI pins under the CHI column. On the north edge each
+partition's four scan chains and its stream reset stand above it, and
+``clk_core`` takes the centre, with ``pclk``, APB, ``rst_core_n``, the test
+enables and the top's own chains (32 to 39) on either side, 0.384 um apart.
+
+Pins on a horizontal edge must be on vertical layers, and they use M5 and M7.
+A layer never has pins on two neighbouring tracks.
+
+Power grid
+----------
+
+The grid follows the kit's block grid up to M7 and adds M8 and M9 for the SoC's
+bumps, which feed the M9 straps. The M9 straps are the top's supply pins.
+
+=====  ============  ==========  ===========  ===================================
+layer  width (um)    pitch (um)  direction    note
+=====  ============  ==========  ===========  ===================================
+M1     0.018         0.54        horizontal   rails
+M2     0.018         0.54        horizontal   rails
+M5     0.12          5.4         vertical     top logic only, cut over partitions;
+                                              2.7 over the SRAMs
+M6     0.288         10.8        horizontal   also over partitions, joined to
+                                              their M5 supply pins
+M7     0.544         21.6        vertical
+M8     1.6           21.6        horizontal   10.8 over the SRAM band
+M9     1.6           21.6        vertical     one more pair over each SRAM
+=====  ============  ==========  ===========  ===================================
+
+M8 and M9 straps keep 1.0 um between a pair, which their spacing table asks
+for at this width and length. The V6 and V7 arrays are given a 0.078 um cut
+pitch and the V8 arrays 0.114 um, because the grid builder's own arrays break
+the cut spacing there. M8 and M9 carry a resistance (8.4 and 8.9 mohm/um) in
+every stage, since the kit's estimates have none for them.
+
+With M5 at 10.8 um the rails between the last strap and an SRAM's keep-out ran
+up to 10 um from a strap, and the early drop estimate peaked at 3.3% beside
+u_ram4. At 5.4 um it fell to about 1%. Note that before the clock tree the
+whole line store clock net loads its gate. In the last run that gate stood at
+a rail end and the drop peaked at it, at 2.0% on VDD and 2.1% on VSS, against
+the top's 2.0% share. The tree spreads that load over its buffers, so the
+drop after the tree is the figure that counts.
+
+The report stage estimates the static drop with a bump map of our own until
+the SoC's is known: a 16 um pad on every second regular M9 strap of a net, in
+rows 43.2 um apart, VDD and VSS staggered. Each partition draws the total of
+its own run's power report, each SRAM 3 mW, and the top's cells what the timer
+gives at its default activity.
+
+Utilization
+-----------
+
+Each level's utilization is its own cells and macros over its own area. The
+top's area is the die less the partitions, and its cells include taps, port
+buffers and the buffers of the placement repair.
+
+=============  ============  ============  ============  ===========
+level          area (um2)    cells (um2)   macros (um2)  utilization
+=============  ============  ============  ============  ===========
+partition      7,695 (core)  4,455         none          57.9%
+top            49,251        5,650         12,449        36.7%
+=============  ============  ============  ============  ===========
+
+The top misses its 52% target. With unturned SRAMs the band is 53 um high, and
+it runs the full length of the partition row, which the partitions fix at
+725 um. The top's own area is then about 49,000 um2, while its SRAMs and cells
+take about 18,100 um2. Turned SRAMs would lower the band by about 14 um, which
+lifts the top only to about 46%, and the specification keeps them unturned in
+any case, so the miss stands with this reason.
+
+Status
+------
+
+The figures above come from the first synthesis of the top (27,617 cells,
+3,955 um2 before placement, with the partition as a black box) and the
+partition's first abstract, placed with ideal clocks. They rest on the SRAM's
+typical-only view and the partition's abstract, so its timing figures are
+estimates. The top's scan chains, the clock trunk and routing have not been run.
