@@ -1,0 +1,87 @@
+# Pauillac-IOCB
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+
+# Each level's layout settings come first, then the tool command lines.
+PORT_MAKE := $(MAKE) --no-print-directory -f flow/iocb_port.mk -f tools/tools.mk
+TOP_MAKE := $(MAKE) --no-print-directory -f flow/iocb.mk -f tools/top.mk
+PLATFORM_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+  $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef
+
+.PHONY: help rtl model port-synth port-place port-views top-synth top-place \
+  place views floorplan-check early equivalence check clean
+
+help:
+	@echo "rtl          lint every RTL file"
+	@echo "model        Murphi models of the write protocol and the pick (not in CI)"
+	@echo "port-place   partition: synthesis, floorplan, grid, scan, placement"
+	@echo "port-views   partition abstract and timing views, one corner a session"
+	@echo "top-place    top: synthesis with the partition as a black box, floorplan, placement"
+	@echo "place        both levels through placement"
+	@echo "early        sign-off's early checks of both levels"
+	@echo "check        what CI runs: sign-off of the bench, the partition flow through"
+	@echo "             global placement, its equivalence, early checks, floorplan check"
+
+# RTL lint
+rtl:
+	verilator --lint-only -Wall -Wno-MULTITOP --top-module iocb \
+	  $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
+	  sim/icg_cell.sv sim/fakeram7_64x256.sv
+
+include protocol/model.mk
+
+# Partition
+port-synth:
+	$(PORT_MAKE) synth
+
+port-place:
+	$(PORT_MAKE) layout timing
+
+port-views: port-place
+	$(PORT_MAKE) views
+
+# Top
+top-synth: port-views
+	$(TOP_MAKE) synth
+
+top-place: port-views
+	$(TOP_MAKE) layout timing
+
+place: port-place top-place
+
+# Floorplan and scan targets of both placed levels
+floorplan-check:
+	python3 scripts/check_floorplan.py flow/iocb_port.mk build/iocb_port/7_detail_place.def
+	python3 scripts/check_floorplan.py flow/iocb.mk build/iocb/7_detail_place.def \
+	  build/iocb_port/views/iocb_port.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef
+
+# Sign-off's early checks: the placed partition, the placed top
+early:
+	signoff run signoff/iocb_port.toml --early build/iocb_port/7_detail_place.def \
+	  --out build/signoff/early/iocb_port
+	signoff run signoff/iocb.toml --early build/iocb/7_detail_place.def \
+	  --out build/signoff/early/iocb
+
+# Equivalence of the partition's last CI stage with its RTL
+equivalence:
+	$(PORT_MAKE) equivalence
+
+# Continuous integration
+# Sign-off of the bench at the top (with mutants) and of the partition's
+# description, the partition's flow through global placement and scan stitch
+# with its gate, equivalence of that netlist, early sign-off of both levels
+# (the top from its synthesized netlist), and the floorplan check.
+CI_OUT := build/signoff/ci
+check:
+	signoff run signoff/iocb.toml --only lock,design,bench --out $(CI_OUT)/iocb
+	signoff run signoff/iocb_port.toml --only lock,design --out $(CI_OUT)/iocb_port
+	$(PORT_MAKE) ci-gate
+	$(PORT_MAKE) equivalence
+	python3 scripts/check_floorplan.py flow/iocb_port.mk build/iocb_port/6_scan_stitch.def
+	signoff run signoff/iocb_port.toml --early build/iocb_port/6_scan_stitch.def --out $(CI_OUT)/early_iocb_port
+	$(TOP_MAKE) synth
+	signoff run signoff/iocb.toml --early build/iocb/synth/synth.v --out $(CI_OUT)/early_iocb
+
+clean:
+	rm -rf build/iocb_port build/iocb build/signoff build/model build/equivalence
