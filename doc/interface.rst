@@ -73,7 +73,7 @@ CHI request-node port (``chi_``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The bridge is an RN-I with the TXREQ, RXRSP and TXDAT channels of AMBA CHI
-Issue B, a node ID width of 7 bits, a 44-bit address and a 256-bit data bus.
+revision B, a node ID width of 7 bits, a 44-bit address and a 256-bit data bus.
 
 =========================  =====  =====  ======================================
 port                       dir    width  description
@@ -126,7 +126,7 @@ Acceptance
 A write is accepted on AW and then its beats on W. W beats are only taken for a
 write whose AW has been accepted, in AW order. ``awready`` is high when the
 port runs (see `Resets`_), the configuration has been copied to the core since
-the last reset of either side, and fewer than 8 writes are waiting for their B.
+the last core reset, and fewer than 8 writes are waiting for their B.
 ``wready`` is high when the port runs, an accepted write still has beats to
 take, and the stream FIFO has room (or the beats are being discarded). A port
 that is not held back by the FIFO takes one beat every ``clk_strm`` cycle.
@@ -138,7 +138,9 @@ Beat ``i`` of a write goes to byte address ``awaddr + 16*i``. A write is
 refused, answered SLVERR and none of its beats written when ``awsize`` is not 4,
 ``awburst`` is not INCR, ``awaddr[3:0]`` is not 0 or the plane is 3. Its beats
 are still taken. A beat whose ``wstrb`` is not all ones is dropped, and its write
-is answered SLVERR, while the other beats of that write are written.
+is answered SLVERR, while the other beats of that write are written. A refused
+write is never a fence, whatever ``awuser[2]`` says. A fence whose last beat is
+dropped still closes the open lines of its stream.
 
 Responses
 ~~~~~~~~~
@@ -340,6 +342,8 @@ two streams write the same line         the order is free: whichever line is
                                         other waits until it has completed
 two lines of one stream, one address    sent in closing order, the second only
                                         after the first has completed
+two planes of one stream, one address   independent lines, sent in closing
+                                        order
 a beat rewrites a beat of an open line  the later data is merged
 fence against lines already in flight   the fence's B waits for all of them
 fence against later writes              later writes are merged and committed
@@ -402,7 +406,9 @@ stops (``awready`` and ``wready`` low). Once the core side is released, the
 configuration has been copied again and the FIFO has been cleared by request
 and acknowledge, the port runs again. It first takes and discards the remaining
 beats of every write accepted before the core reset, and answers each such
-write whose B had not been sent with SLVERR, in AW order. New writes follow.
+write whose B had not been shown with SLVERR, in AW order. A B already shown
+(``bvalid`` high) when the core reset comes keeps its value until taken. New
+writes follow.
 
 APB reset
 ~~~~~~~~~

@@ -234,6 +234,40 @@ be set only in cycles in which the gate's condition holds, and a register that
 must see an input at any time (the response flit, link credits, protocol
 credits, the time value in a partition) sits on the ungated clock.
 
+Protocol model results
+----------------------
+
+The write protocol and the pick were model-checked in Murphi before the
+scheduler and tracker were written (``make model``, ``protocol/``). The message
+model has two streams, three ring slots, two tracker entries and two home
+nodes. The pick model has two streams, two ring slots and two tracker entries,
+one rule per core cycle. ``protocol/findings.rst`` gives sizes, state counts
+and what each model leaves out. Writing them fixed these rules:
+
+- A PCrdGrant is counted per home node and PCrdType whether or not an entry
+  waits, and kept until used. A RetryAck is taken only by an entry that waits
+  for its first response, and it frees nothing.
+- A resend needs a credit of its own home node and type and takes it at the
+  resend. The lowest waiting entry goes first.
+- Comp before DBIDResp is recorded and the entry keeps waiting. An entry is
+  freed, and its stream told, once it has Comp and has sent its second flit,
+  in either order.
+- A slot is freed only when the oldest-incomplete pointer moves past it, one
+  slot per cycle, and a fence's B is released in the cycle that pointer passes
+  the fence's last line.
+- Same-address order in memory relies on the home node not completing a second
+  write to a line before the first one's data has arrived, because the bridge
+  frees an entry when its data is sent. This is ordinary CHI home node
+  behaviour for WriteUnique and is a requirement on the SoC.
+- After a pop, stage A uses the copy of the next line while the popped flag is
+  set. The flag is set at the stage B edge and cleared exactly three cycles
+  later. Only the last pick's winner is excluded, and a pick with no winner
+  clears the exclusion.
+
+At these sizes the pick model does not show a skipped line, a double pick or a
+read before write, which need more slots and entries than fit in five minutes.
+The bench checks those directly (``doc/verification.rst``).
+
 Clocks
 ------
 

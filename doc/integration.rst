@@ -1,0 +1,71 @@
+Integration notes
+=================
+
+These notes are for the SoC team that places ``iocb`` in the camera and display
+subsystem. The SoC carries two copies, one on the camera side and one on the
+display side, and each is hardened from the same views.
+
+What the SoC must provide
+-------------------------
+
+Clocks
+~~~~~~
+
+=================  ===========  ===============================================
+clock              frequency    source and relation
+=================  ===========  ===============================================
+``clk_core``       900 MHz      fabric PLL, the main clock, also times CHI
+``clk_strm0..7``   100-600 MHz  each stream's client, asynchronous to the rest
+``pclk``           100 MHz      control fabric, asynchronous
+=================  ===========  ===============================================
+
+The stream clocks must not run below 100 MHz, because the stream reset's
+minimum length is set by the slowest stream clock. In scan shift every clock
+runs at 100 MHz with ``scan_en`` and ``test_mode`` at 1.
+
+Resets
+~~~~~~
+
+Each reset may be asserted and released at any time, alone or with the others,
+for at least its minimum length (interface, Resets). The CHI link partner must be
+reset together with ``rst_core_n``, because the bridge forgets every
+outstanding write and every credit at that reset. A stream's client should be
+reset with its ``rst_strmn_n``. After a core reset alone, the client receives
+SLVERR for every write whose B it had not yet received.
+
+Pins
+~~~~
+
+All wide interfaces sit on the south edge in the media hub's order: stream 0 to
+3, then CHI, then stream 4 to 7. APB, ``pclk``, ``clk_core``, the resets and the
+test ports sit on the north edge. The stream clocks enter on the south edge with
+their streams' pins.
+
+Port budgets
+~~~~~~~~~~~~
+
+==============  ==========  ==========  ========================================
+interface       input       output      of period
+==============  ==========  ==========  ========================================
+AXI streams     750 ps      670 ps      1,667 ps
+CHI             555 ps      555 ps      1,111 ps
+APB             4 ns        4 ns        10 ns
+==============  ==========  ==========  ========================================
+
+Budgets count from the mean clock arrival at the port registers.
+
+Hand-off views
+--------------
+
+The views are built by ``make views`` from a clean checkout. The list below
+grows as the flow reaches each step.
+
+=====================  ========================================================
+view                   state
+=====================  ========================================================
+RTL                    ``rtl/``
+constraints by mode    ``constraints/``, ``func`` and ``shift`` for each level
+GDS, LEF, Liberty      not yet built (placement only)
+netlist, SPEF          not yet built
+trunk latency table    not yet measured (clock tree not built)
+=====================  ========================================================
