@@ -31,6 +31,9 @@ $(eval $(call layout_stage,4_scan_swap,scan_swap,$(RESULTS_DIR)/3_pdn.odb))
 $(eval $(call layout_stage,5_global_place,global_place,$(RESULTS_DIR)/4_scan_swap.odb))
 $(eval $(call layout_stage,6_scan_stitch,scan_stitch,$(RESULTS_DIR)/5_global_place.odb))
 $(eval $(call layout_stage,7_detail_place,detail_place,$(RESULTS_DIR)/6_scan_stitch.odb))
+$(eval $(call layout_stage,8_cts,cts,$(RESULTS_DIR)/7_detail_place.odb))
+$(eval $(call layout_stage,10_route,route,$(RESULTS_DIR)/8_cts.odb))
+$(eval $(call layout_stage,11_final,finish,$(RESULTS_DIR)/10_route.odb))
 
 .PHONY: synth layout timing views
 synth: $(NETLIST)
@@ -49,3 +52,14 @@ views: $(RESULTS_DIR)/7_detail_place.odb
 	$(foreach corner,$(VIEW_CORNERS), \
 	  VIEW_CORNER=$(corner) LIB_FILES="$(LIB_FILES_$(corner))" \
 	  $(LAYPNR) -log $(RESULTS_DIR)/logs/views_$(corner).log flow/views.tcl &&) true
+
+# Gate of the CI flow after global placement. A constraint that matches
+# nothing is only a warning in the tools, so the logs of the stages that read
+# the constraints are searched for it as well.
+ci-gate: $(RESULTS_DIR)/6_scan_stitch.odb
+	$(LAYPNR) -log $(RESULTS_DIR)/logs/ci_gate.log flow/ci_gate.tcl
+	! grep -h -E "STA-[0-9]+.*(not found|matches no|no match)" \
+	  $(RESULTS_DIR)/logs/*.log
+
+# Equivalence of the last CI stage with the RTL
+include tools/eqcheck.mk

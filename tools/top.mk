@@ -1,0 +1,37 @@
+# Tool command lines of the top level's stages. Include after flow/iocb.mk.
+
+GATESYN := gatesyn
+LAYPNR := laypnr -threads $(THREADS) -no_init -no_splash -exit
+TOP_STAGES := 1_floorplan 2_macro_place 3_pin_place 4_tapcell 5_power_grid \
+  6_global_place 7_detail_place
+
+# Synthesis with the partition as a black box
+# Its slow view gives the partition's pin timing when it exists; CI
+# synthesizes the top before any partition view is built.
+$(NETLIST): tools/synth.tcl $(SDC_FUNC) $(wildcard rtl/*.sv)
+	mkdir -p $(@D)
+	$(GATESYN) tools/synth.tcl -top $(DESIGN) -out $(@D) -sdc $(SDC_FUNC) \
+	  -blackbox iocb_port -threads $(THREADS) \
+	  -lib "$(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib $(wildcard $(IOCB_PORT_VIEWS)/iocb_port_ss.lib)" \
+	  > $(@D)/synth.log 2>&1
+
+# Stages, each a session that starts from the one before
+define top_stage
+$(RESULTS_DIR)/$(1).odb: $(2) flow/iocb/$(1).tcl flow/iocb/settings.tcl flow/iocb/platform.tcl
+	mkdir -p $(RESULTS_DIR)/logs
+	$(LAYPNR) -log $(RESULTS_DIR)/logs/$(1).log flow/iocb/$(1).tcl
+endef
+$(eval $(call top_stage,1_floorplan,$(NETLIST) $(IOCB_PORT_VIEWS)/iocb_port.lef flow/iocb_pins.order))
+$(eval $(call top_stage,2_macro_place,$(RESULTS_DIR)/1_floorplan.odb))
+$(eval $(call top_stage,3_pin_place,$(RESULTS_DIR)/2_macro_place.odb))
+$(eval $(call top_stage,4_tapcell,$(RESULTS_DIR)/3_pin_place.odb))
+$(eval $(call top_stage,5_power_grid,$(RESULTS_DIR)/4_tapcell.odb))
+$(eval $(call top_stage,6_global_place,$(RESULTS_DIR)/5_power_grid.odb))
+$(eval $(call top_stage,7_detail_place,$(RESULTS_DIR)/6_global_place.odb))
+
+.PHONY: synth layout timing
+synth: $(NETLIST)
+layout: $(RESULTS_DIR)/7_detail_place.odb
+
+timing: $(RESULTS_DIR)/7_detail_place.odb
+	$(LAYPNR) -log $(RESULTS_DIR)/logs/8_report.log flow/iocb/8_report.tcl
