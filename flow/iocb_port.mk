@@ -74,10 +74,37 @@ export SCAN_BUFFER = BUFx4_ASAP7_75t_R
 export PLACE_DENSITY = 0.64
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M5
+export MIN_CLOCK_ROUTING_LAYER = M4
 export MAX_SUPPLY_LAYER = M5
 export PORT_BUFFER = BUFx2_ASAP7_75t_R
 
-# Views for the top, one timing view a corner
+# Clock trees
+# From here on every stage times and repairs at the slow and the fast corner.
+# Clock wires are estimated as M5 (19 ohm/um) in place of the platform's
+# 51 ohm/um, since the trunks run on M4 and M5. The partition keeps its own
+# skew to 40 ps of the 100 ps allowed across the die. Hold is repaired to
+# 10 ps, which covers the 4 to 6 ps by which flat timing reads worse.
+export SLOW_LIB_FILES = $(call corner_libs,SS)
+export FAST_LIB_FILES = $(call corner_libs,FF)
+export CLOCK_WIRE_LAYER = M5
+export CTS_BUFFERS = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+export CTS_ROOT_BUFFER = BUFx12_ASAP7_75t_L
+export CTS_MAX_SKEW = 40
+export CTS_MAX_SLEW = 60
+export HOLD_MARGIN = 10
+
+# Routing
+# With a quarter of each layer held back, the first global route after the
+# tree used 29% of the tracks with no overflow.
+export ROUTE_LAYER_ADJUSTMENT = 0.25
+
+# Fill and GDS
+export FILL_CELLS = $(foreach vt,L R SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+export KLAYOUT_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
+export CELL_GDS = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+# Views for the top, one timing view a corner, from the routed partition
+export VIEW_STAGE = 11_final
 export VIEW_CORNERS = ss tt ff
 export LIB_FILES_ss = $(call corner_libs,SS)
 export LIB_FILES_tt = $(call corner_libs,TT)

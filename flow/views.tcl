@@ -1,4 +1,4 @@
-# Abstract and one corner's timing view of the placed partition
+# Abstract and one corner's timing view of the routed partition
 
 source flow/load.tcl
 set corner $::env(VIEW_CORNER)
@@ -19,10 +19,14 @@ foreach line [split $text \n] {
 }
 close $sdc
 
-read_db $::env(RESULTS_DIR)/7_detail_place.odb
+# The port delays of the SDC count from the built trees, and the views carry
+# their latency.
+set ::clock_tree_built 1
+read_db $::env(RESULTS_DIR)/$::env(VIEW_STAGE).odb
 set_design_context $views/$::env(DESIGN).views.sdc
 set_layers
-estimate_parasitics -placement
+set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+extract_parasitics -for_timing
 
 write_timing_model -library_name $::env(DESIGN)_$corner -cell_name $::env(DESIGN) \
   $views/$::env(DESIGN)_$corner.lib

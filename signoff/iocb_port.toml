@@ -1,5 +1,6 @@
 include = "signoff/iocb_port.limits.toml"
 design = "designs/iocb_port.json"
+patience = 2
 
 [[mode]]
 name = "func"
@@ -11,7 +12,18 @@ sdc = ["constraints/iocb_port.shift.sdc"]
 
 [files]
 synth = "build/iocb_port/synth/synth.v"
-def = "build/iocb_port/7_detail_place.def"
+def = "build/iocb_port/11_final.def"
+gds = "build/iocb_port/11_final.gds"
+
+# The bench is the top's, whose line store needs the SRAM's own model
+[[macro]]
+name = "fakeram7_64x256"
+model = ["sim/fakeram7_64x256.sv"]
+
+# Power from the sustained workload with the home node answering with
+# CompDBIDResp, as seen by u_port0
+[power]
+workload = "test=workload,chi=comp_dbid"
 
 # Port budgets, from the top's: the stream ports less the top's port buffers,
 # and a whole cycle of top wire between flops on the core side
@@ -83,6 +95,12 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the chains are stitched by location after global placement; the RTL leaves scan_in unread and ties scan_out low"
+
+# Unread AXI input
+[[allow]]
+what = "unread_input"
+names = ["strm_wlast"]
+reason = "the front end counts beats from AWLEN and never reads WLAST (Pauillac-IOCB interface, AXI4 stream ports)"
 
 # Crossings
 [[crossing]]
