@@ -35,9 +35,10 @@ $(eval $(call layout_stage,8_cts,cts,$(RESULTS_DIR)/7_detail_place.odb))
 $(eval $(call layout_stage,10_route,route,$(RESULTS_DIR)/8_cts.odb))
 $(eval $(call layout_stage,11_final,finish,$(RESULTS_DIR)/10_route.odb))
 
-.PHONY: synth layout timing views
+.PHONY: synth layout timing views route
 synth: $(NETLIST)
 layout: $(RESULTS_DIR)/7_detail_place.odb
+route: $(RESULTS_DIR)/11_final.odb
 
 # Timing at the slow corner, one session a mode
 timing: $(RESULTS_DIR)/7_detail_place.odb
@@ -47,7 +48,7 @@ timing: $(RESULTS_DIR)/7_detail_place.odb
 	  $(LAYPNR) -log $(RESULTS_DIR)/logs/timing_shift.log flow/report_timing.tcl
 
 # Abstract and timing views, one session a corner
-views: $(RESULTS_DIR)/7_detail_place.odb
+views: $(RESULTS_DIR)/$(VIEW_STAGE).odb
 	mkdir -p $(RESULTS_DIR)/logs
 	$(foreach corner,$(VIEW_CORNERS), \
 	  VIEW_CORNER=$(corner) LIB_FILES="$(LIB_FILES_$(corner))" \
