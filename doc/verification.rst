@@ -1,0 +1,216 @@
+Pauillac-IOCB verification
+==========================
+
+The top-level testbench ``iocb_tb`` drives every port of one ``iocb``. Eight
+AXI masters write on the stream ports, an APB master sets the registers, and a
+CHI link partner plays the two home nodes. A reference model, written from the
+interface document and the specification, predicts what each write must do
+and checks what the home nodes receive. The bench was written without the RTL
+in view and touches nothing inside ``dut``.
+
+Testbench
+---------
+
+=============================  ================================================
+file                           contents
+=============================  ================================================
+``tb/iocb_ref_model.sv``       package ``iocb_ref_model_pkg``: register mirror,
+                               accepted beats, writes owed a B, fences, the
+                               home nodes' memory, line checks and the final
+                               comparison
+``tb/iocb_tb.sv``              clocks, resets, monitors and the eleven tests
+``tb/iocb_tb_axi_master.sv``   AXI4 write master of one stream
+``tb/iocb_tb_apb_master.sv``   APB4 master
+``tb/iocb_tb_chi_home.sv``     CHI link partner with HN0 and HN1, their
+                               protocol credits and memory
+=============================  ================================================
+
+``clk_core`` runs at ``+period_ns`` (1.111 ns by default), the eight stream
+clocks at 1.667 ns and ``pclk`` at 10 ns. The conflict run spreads streams 1
+to 5 between 100 and 600 MHz, and the run of single resets moves stream 6 to
+10 ns, the slowest that the interface allows. Every reset is asserted at time 0
+and released after 100 ns, in an order that the seed chooses. Stimulus comes
+from the bench's own random generator seeded by ``+seed`` (default 1), so a
+seed gives the same traffic in every simulator. Every run ends with
+``BENCH PASS`` or ``BENCH FAIL`` as its last line. A failed check prints an
+``ERROR`` line with its time at once, and the run reports the count through
+``$error`` at its end. Each test sets its own watchdog.
+
+Stimulus data
+~~~~~~~~~~~~~
+
+Every beat that a master sends carries its stream, a sequence number of that
+stream, its own byte address and a 48-bit check field. Any beat that reaches a
+home node therefore names the write it came from. This is what lets the bench
+accept either order of two streams on one line while still checking that the
+line is whole, and catch a slot that is read before it is written or after it
+is reused.
+
+Home nodes
+~~~~~~~~~~
+
+The link partner takes ``chi_txlinkactivereq`` and answers it, gives up to 15
+request and data link credits, raises ``chi_rxlinkactivereq`` after each
+release of ``rst_core_n`` and spends the response credits that the bridge
+gives. It is reset with ``rst_core_n``. A request goes to HN0 or HN1 by
+address bit HOME.BIT. Each home node answers with CompDBIDResp, with DBIDResp
+and Comp in either order, or with RetryAck and a later or earlier PCrdGrant
+of the same home node and type. The latency, the answer and the retry rate
+are set by each test. DBIDs are random and unique among live writes, so the
+data flits must take the DBID rather than the TxnID. A write is applied to the
+memory once Comp has been sent and both data flits have arrived.
+
+Checks
+------
+
+=============================  ================================================
+check                          rule
+=============================  ================================================
+request flit                   every field of the interface's table, TgtID by
+                               HOME.BIT, SrcID from NODE.ID, AllowRetry and
+                               PCrdType on first sends and resends
+resend                         only after a RetryAck, with a PCrdGrant of the
+                               same home node and type counted and unused;
+                               the lowest waiting TxnID first
+data flits                     TgtID, TxnID from the DBID, DataID 0 then 2,
+                               whole-beat byte enables, QoS of the request,
+                               the second flit in the next cycle with credits
+                               in hand, the first six cycles after the DBID
+                               response when the read path is idle
+link                           no flit without a link credit or before the
+                               link runs, ``chi_rxlinkactiveack`` within two
+                               cycles, at most 15 response credits, no credit
+                               while ``chi_rxlinkactivereq`` is low, the ack
+                               low only after every credit came back,
+                               ``chi_txsactive`` high while a write is out
+pick rate                      two first sends at least two cycles apart, two
+                               of one stream at least four; QoS 8 on every
+                               line of a best-effort stream
+throughput                     at most 2.02 core cycles a line in the
+                               workload runs, at most 1.01 stream cycles a
+                               beat on the lone port
+same line                      no request to a line while another write to
+                               it is outstanding, from its request to its
+                               completion, retries included
+line contents                  every enabled beat decodes to a beat that a
+                               stream wrote to exactly that address with a
+                               full strobe, in a write that was neither
+                               refused nor abandoned; all beats of a line come
+                               from one stream; each beat position holds the
+                               latest beat that its stream wrote there while
+                               the line was open; WriteUniqueFull exactly
+                               when all four beats are present
+order in a stream              each stream's beats at one address reach memory
+                               in the order written, and the lines of one
+                               plane of a stream are requested in the order
+                               of their beats, so a waiting head holds back
+                               the rest of its stream
+B                              one per write, in AW order, with its own
+                               ``awid``, after its last beat; SLVERR for a
+                               refused write or a partial strobe, and for a
+                               write owed across a core reset once the core is
+                               back; at most eight writes waiting for B
+fence                          a fence's B only after every line holding a
+                               beat up to the fence's last beat has completed
+reset                          ``awready`` and ``wready`` low while the
+                               stream's or the core's reset is low, ``pready``
+                               low while ``rst_core_n`` is low, and no AW or W
+                               taken while either is low
+final memory                   every beat written after the stream's last
+                               reset reaches memory; each address holds the
+                               last beat of one of the streams that wrote it
+registers                      read-back against the mirror, PSLVERR where the
+                               register table says, STATUS bits
+=============================  ================================================
+
+The first edge after a reset is asserted is not judged by the level checks
+of ``awready``, ``wready`` and ``pready``, because a ready flip-flop with a
+synchronous clear can only fall on that edge. An AW or W beat taken on that
+edge is still an error. The APB monitor waits on ``pclk`` in the same way as
+the APB master, so that both judge the same edge in every simulator.
+
+Runs
+----
+
+The sign-off bench has these twelve runs. ``+period_ns`` is added last by the
+sign-off command.
+
+========================  ============================================  ===========
+plusargs                  drives and checks                             findings
+========================  ============================================  ===========
+``+test=workload``        streams 0 to 3 at full rate, 256-beat bursts  DR-7
+``+chi=comp_dbid``        with fences, home nodes answer CompDBIDResp
+                          in 20 cycles; 2,304 lines, figure over 2,000
+``+test=workload``        the same with DBIDResp in 20 cycles and Comp  DR-7
+``+chi=split``            two cycles later
+``+test=port_rate``       stream 5 alone, 512 beats in two bursts,
+                          figure over the train
+``+test=conflict``        six streams on a few shared lines, partial
+                          lines, repeated lines in one stream, random
+                          answers and retries, stream clocks between
+                          100 and 600 MHz
+``+test=fence_retry``     line, fence, line with the first line         DR-4
+                          retried for 80 cycles; then random fences
+                          under random latencies, answer orders and
+                          retries, with three data credits
+``+test=credits``         grant after and before RetryAck, HN1          DR-8
+                          granting first with HN0's write of the same
+                          type waiting, two entries on one credit, an
+                          unknown grant, unexpected responses and
+                          RespErr in STATUS, then 40% retries on all
+                          streams
+``+test=slots``           stream 0 alone, 12 or more answers held and   DR-1, DR-10
+                          released back to back while the ring wraps,
+                          four times; then DBIDResp in 3 cycles and
+                          Comp in 40 to 60
+``+test=errors``          AWSIZE 3 and 5, FIXED and WRAP, an unaligned
+                          address, plane 3, partial strobes, 1 and 256
+                          beats, WLAST low, W before AW, the limit of
+                          eight writes owed, idle flush with
+                          FLUSH.IDLE 100 and 0
+``+test=deadline``        request credits one at a time: urgent
+                          streams by deadline, round robin for the
+                          rest, a real-time stream turning urgent,
+                          QoS; deadlines across the wrap of the core
+                          time (past 16,384 cycles)
+``+test=apb``             reset values, PSLVERR, partial strobes,       DR-9
+                          unlisted bits, new NODE.ID and HOME, a class
+                          change through the copy, RXSACTIVE, the
+                          receive link taken down and up, traffic with
+                          ``test_mode`` holding every gate open
+``+test=reset_alone``     in mid traffic: stream 3 reset, stream 6 at   DR-2, DR-3,
+                          100 MHz reset, core reset with an APB read    DR-9
+                          waiting across it, core reset with an APB
+                          write in the first cycle after, APB reset,
+                          APB reset during a copy with a write in the
+                          first cycle after; all at their minimum
+                          lengths
+``+test=reset_sweep``     a stream reset, a core reset and all resets   DR-2, DR-3
+                          together, each asserted at 16 offsets 1.53
+                          ns apart after a beat is taken, across the
+                          FIFO and B crossings, with traffic on the
+                          next stream; then traffic on every port
+========================  ============================================  ===========
+
+Findings DR-5, DR-6, DR-11 and DR-12 concern the layout and are covered by
+the flow's runs, not by the bench.
+
+Figures
+~~~~~~~
+
+The workload runs print ``FIGURE commit_cycles_per_line``: the core cycles
+between the 201st and the 2,201st first request, over 2,000. The port run
+prints ``FIGURE port_cycles_per_beat``: the stream cycles from the first to
+the last beat of the 512-beat train, over 512.
+
+Random start state
+~~~~~~~~~~~~~~~~~~
+
+The bench cannot set the state of ``dut``. The netlist simulations of sign-off
+start from random states, and the reset runs (``reset_alone``,
+``reset_sweep``) are also run in the simulator with every flip-flop and
+memory of ``iocb`` starting from random values, with several seeds. The
+command is kept with the simulator's other settings (see the tools folder).
+The bench judges no output before the first reset has acted: the level check
+of the ready signals starts on the second edge, and the control outputs are
+checked for unknown values from 24 core cycles after the release.
