@@ -10,7 +10,7 @@ PLATFORM_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
   $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef
 
 .PHONY: help rtl model port-synth port-place port-views top-synth top-place \
-  place views floorplan-check early equivalence check clean
+  place views picture floorplan-check early equivalence check clean
 
 help:
 	@echo "rtl          lint every RTL file"
@@ -55,6 +55,13 @@ floorplan-check:
 	python3 scripts/check_floorplan.py flow/iocb_port.mk build/iocb_port/7_detail_place.def
 	python3 scripts/check_floorplan.py flow/iocb.mk build/iocb/7_detail_place.def \
 	  build/iocb_port/views/iocb_port.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef
+
+# Layout picture of the placed top for the README (doc/layout.png is generated)
+picture:
+	$(PYTHON_EXE) scripts/layout_picture.py doc/layout.png 900 build/iocb/7_detail_place.def \
+	  $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_L_1x_220121a.lef \
+	  asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram7_64x256.lef) \
+	  build/iocb_port/views/iocb_port.lef
 
 # Sign-off's early checks: the placed partition, the placed top
 early:

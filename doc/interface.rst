@@ -193,8 +193,8 @@ closed.
 - A head whose line address equals that of any outstanding write (in the
   tracker, from its pick to its completion) waits, and so does the rest of its
   stream. This holds across streams and within a stream.
-- A stream is picked at most once in any two consecutive picks, so one stream
-  alone commits one line every four core cycles. The full rate of one line every
+- A stream that won a pick slot is not eligible in the next slot, two core
+  cycles later, so one stream alone commits one line every four core cycles. The full rate of one line every
   two core cycles needs two or more streams with lines.
 - A pick also needs a free tracker entry (16 entries) and a request link credit.
 
@@ -310,8 +310,10 @@ Each line is one WriteUnique with AllowRetry set and TxnID equal to its tracker
 entry. The home node answers with CompDBIDResp, or with DBIDResp and Comp in
 either order. After DBIDResp or CompDBIDResp the bridge sends the two data
 flits, DataID 0 then 2, in consecutive cycles when it has data credits. From a
-DBIDResp on the pins to the first data flit on the pins takes six core cycles
-when no other line is waiting for its data and two data credits are free. The
+DBIDResp or CompDBIDResp on the pins to the first data flit on the pins takes
+six core cycles when no other line is waiting for its data and two data
+credits are free. Data flits and a resend carry the QoS of the line's first
+request. The
 tracker entry is freed once both Comp and the second data flit have happened,
 and the line's stream is then told that its line has completed.
 
@@ -452,7 +454,7 @@ STATUS bits: [0] TX_RUN (transmit link runs), [1] RX_RUN (receive link runs),
 [2] RXSACTIVE (``chi_rxsactive``), [3] CFG_VALID (the core holds a copy),
 [8] UNEXPECTED, [9] RESP_ERR, [10] GRANT_UNKNOWN. Bits 8 to 10 are sticky and
 cleared only by ``rst_core_n``. STATUS is sampled across clock domains, so a
-bit is seen a few ``pclk`` cycles after its event.
+bit is seen within four ``pclk`` cycles of its event.
 
 An access to an address not listed answers ``apb_pslverr`` = 1 and changes
 nothing. A write to ID or STATUS answers ``apb_pslverr`` = 1. A write with

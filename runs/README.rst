@@ -1,0 +1,21 @@
+Runs
+====
+
+One row per run that decided something. Slack is the worst over all path
+groups in ps, at SS for setup and at FF for hold unless the stage had only the
+slow corner; TNS in ps; overflow is the global router's; DRC counts the
+router's markers after detailed routing; area is standard-cell area.
+
+=========================  =========  ======  ====  =======  ========  ===  =========  ==============================
+run                        stage      WNS     TNS   hold     overflow  DRC  area um2   record
+=========================  =========  ======  ====  =======  ========  ===  =========  ==============================
+port, first synthesis      synthesis  -16     n/a   n/a      n/a       n/a  3,675      ``first_synthesis.rst``
+top, first synthesis       synthesis  -67     n/a   n/a      n/a       n/a  3,955      ``first_synthesis.rst``
+SRAM pin access trial      route      n/a     n/a   n/a      0         0    n/a        ``sram_access_trial.rst``
+port, first placement      placed     +44     0     +18 SS   n/a       n/a  4,446      ``iocb_port_first_route.rst``
+top, first placement       placed     -68.5   -595  +35 SS   n/a       n/a  5,650      ``top_first_placement.rst``
+port, first route          final      +31.5   0     +7.2     0         0    4,531      ``iocb_port_first_route.rst``
+=========================  =========  ======  ====  =======  ========  ===  =========  ==============================
+
+``signoff.csv`` holds the figures of the last recorded sign-off run of each
+level, which sign-off's record check compares against.
