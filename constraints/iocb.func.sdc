@@ -60,28 +60,29 @@ set_output_delay {*}$apb_clock -min 0 $apb_outputs
 
 # Scan ports
 # Chains 4p to 4p+2 shift on clk_core and 4p+3 on clk_strmp, chains 32 to 38
-# on clk_core and 39 on pclk. The chains are idle in this mode, so their
-# ports take half the period.
+# on clk_core and 39 on pclk. The chains are idle in this mode and nothing
+# outside samples them, so their ports take a tenth of the period and leave
+# the rest to the wire from each partition's north edge to the die's.
 set core_chains {32 33 34 35 36 37 38}
 foreach stream {0 1 2 3 4 5 6 7} {
   set first [expr {4 * $stream}]
   lappend core_chains $first [expr {$first + 1}] [expr {$first + 2}]
   set chain [expr {$first + 3}]
   set stream_clock [at_mean_arrival clk_strm$stream]
-  set_input_delay {*}$stream_clock -max 833 [get_ports "scan_in\[$chain\]"]
+  set_input_delay {*}$stream_clock -max 167 [get_ports "scan_in\[$chain\]"]
   set_input_delay {*}$stream_clock -min 0 [get_ports "scan_in\[$chain\]"]
-  set_output_delay {*}$stream_clock -max 833 [get_ports "scan_out\[$chain\]"]
+  set_output_delay {*}$stream_clock -max 167 [get_ports "scan_out\[$chain\]"]
   set_output_delay {*}$stream_clock -min 0 [get_ports "scan_out\[$chain\]"]
 }
 foreach chain $core_chains {
-  set_input_delay {*}$core_clock -max 555 [get_ports "scan_in\[$chain\]"]
+  set_input_delay {*}$core_clock -max 111 [get_ports "scan_in\[$chain\]"]
   set_input_delay {*}$core_clock -min 0 [get_ports "scan_in\[$chain\]"]
-  set_output_delay {*}$core_clock -max 555 [get_ports "scan_out\[$chain\]"]
+  set_output_delay {*}$core_clock -max 111 [get_ports "scan_out\[$chain\]"]
   set_output_delay {*}$core_clock -min 0 [get_ports "scan_out\[$chain\]"]
 }
-set_input_delay {*}$apb_clock -max 5000 [get_ports {scan_in[39]}]
+set_input_delay {*}$apb_clock -max 1000 [get_ports {scan_in[39]}]
 set_input_delay {*}$apb_clock -min 0 [get_ports {scan_in[39]}]
-set_output_delay {*}$apb_clock -max 5000 [get_ports {scan_out[39]}]
+set_output_delay {*}$apb_clock -max 1000 [get_ports {scan_out[39]}]
 set_output_delay {*}$apb_clock -min 0 [get_ports {scan_out[39]}]
 
 # Raw resets

@@ -28,13 +28,13 @@ def = "build/iocb/7_detail_place.def"
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
-input_ns = [0.0, 0.555]
+input_ns = [0.0, 0.111]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name = "scan_out*"
 modes = ["func"]
-output_ns = [0.0, 0.555]
+output_ns = [0.0, 0.111]
 load_ff = 5.0
 
 [[timing.port]]
