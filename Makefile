@@ -3,6 +3,10 @@
 SHELL := /bin/bash
 .DEFAULT_GOAL := help
 
+# Where the machine keeps the kit's platform files and the Python with KLayout
+export FLOW_HOME ?= /opt/orfs/flow
+export PYTHON_EXE ?= python3
+
 # Each level's layout settings come first, then the tool command lines.
 PORT_MAKE := $(MAKE) --no-print-directory -f flow/iocb_port.mk -f tools/tools.mk
 TOP_MAKE := $(MAKE) --no-print-directory -f flow/iocb.mk -f tools/top.mk
@@ -15,6 +19,7 @@ PLATFORM_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
 help:
 	@echo "rtl          lint every RTL file"
 	@echo "model        Murphi models of the write protocol and the pick (not in CI)"
+	@echo "random-start reset runs from random start states, and one with no control output unknown"
 	@echo "port-place   partition: synthesis, floorplan, grid, scan, placement"
 	@echo "port-views   partition abstract and timing views, one corner a session"
 	@echo "top-place    top: synthesis with the partition as a black box, floorplan, placement"
@@ -30,6 +35,7 @@ rtl:
 	  sim/icg_cell.sv sim/fakeram7_64x256.sv
 
 include protocol/model.mk
+include tools/sim.mk
 
 # Partition
 port-synth:
@@ -76,13 +82,14 @@ equivalence:
 
 # Continuous integration
 # Sign-off of the bench at the top (with mutants) and of the partition's
-# description, the partition's flow through global placement and scan stitch
+# description, the reset runs from random and unknown start states, the partition's flow through global placement and scan stitch
 # with its gate, equivalence of that netlist, early sign-off of both levels
 # (the top from its synthesized netlist), and the floorplan check.
 CI_OUT := build/signoff/ci
 check:
-	signoff run signoff/iocb.toml --only lock,design,bench --out $(CI_OUT)/iocb
+	signoff run signoff/iocb.toml --only lock,design,bench,mutants --out $(CI_OUT)/iocb
 	signoff run signoff/iocb_port.toml --only lock,design --out $(CI_OUT)/iocb_port
+	$(MAKE) --no-print-directory random-start
 	$(PORT_MAKE) ci-gate
 	$(PORT_MAKE) equivalence
 	python3 scripts/check_floorplan.py flow/iocb_port.mk build/iocb_port/6_scan_stitch.def

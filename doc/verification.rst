@@ -28,9 +28,12 @@ file                           contents
 ``clk_core`` runs at ``+period_ns`` (1.111 ns by default), the eight stream
 clocks at 1.667 ns and ``pclk`` at 10 ns. The conflict run spreads streams 1
 to 5 between 100 and 600 MHz, and the run of single resets moves stream 6 to
-10 ns, the slowest that the interface allows. Every reset is asserted at time 0
-and released after 100 ns, in an order that the seed chooses. Stimulus comes
-from the bench's own random generator seeded by ``+seed`` (default 1), so a
+10 ns, the slowest that the interface allows. Every reset starts high and
+falls at 0.05 ns, before the first edge of any clock, so that the
+asynchronous clear of every reset synchronizer fires in a netlist that starts
+from random or all-ones state. The resets are released after 100 ns, in an
+order that the seed chooses. Stimulus comes from the bench's own random
+generator seeded by ``+seed`` (default 1), so a
 seed gives the same traffic in every simulator. Every run ends with
 ``BENCH PASS`` or ``BENCH FAIL`` as its last line. A failed check prints an
 ``ERROR`` line with its time at once, and the run reports the count through
@@ -44,7 +47,9 @@ stream, its own byte address and a 48-bit check field. Any beat that reaches a
 home node therefore names the write it came from. This is what lets the bench
 accept either order of two streams on one line while still checking that the
 line is whole, and catch a slot that is read before it is written or after it
-is reused.
+is reused. Address bits 13 to 31 of a stream's lines are inverted by a pattern
+of the stream and plane, so that every bit of a line address takes both values
+in the tracker. Bit 12, the default HOME.BIT, follows the line number.
 
 Home nodes
 ~~~~~~~~~~
@@ -55,9 +60,10 @@ release of ``rst_core_n`` and spends the response credits that the bridge
 gives. It is reset with ``rst_core_n``. A request goes to HN0 or HN1 by
 address bit HOME.BIT. Each home node answers with CompDBIDResp, with DBIDResp
 and Comp in either order, or with RetryAck and a later or earlier PCrdGrant
-of the same home node and type. The latency, the answer and the retry rate
-are set by each test. DBIDs are random and unique among live writes, so the
-data flits must take the DBID rather than the TxnID. A write is applied to the
+of the same home node and type, with a PCrdType from 0 to 15. The latency,
+the answer and the retry rate are set by each test. DBIDs are random and
+unique among live writes, so the data flits must take the DBID rather than
+the TxnID. A write is applied to the
 memory once Comp has been sent and both data flits have arrived.
 
 Checks
@@ -109,7 +115,9 @@ B                              one per write, in AW order, with its own
                                ``awid``, after its last beat; SLVERR for a
                                refused write or a partial strobe, and for a
                                write owed across a core reset once the core is
-                               back; at most eight writes waiting for B
+                               back; at most eight writes waiting for B; eight
+                               released B held by ``bready`` go out in eight
+                               consecutive cycles once it rises
 fence                          a fence's B only after every line holding a
                                beat up to the fence's last beat has completed
 reset                          ``awready`` and ``wready`` low while the
@@ -155,7 +163,9 @@ plusargs                  drives and checks                             findings
                           retries, with three data credits
 ``+test=credits``         grant after and before RetryAck, HN1          DR-8
                           granting first with HN0's write of the same
-                          type waiting, two entries on one credit, an
+                          type waiting, two entries on one credit,
+                          every home node and PCrdType with 3 to 9
+                          grants counted before the RetryAcks, an
                           unknown grant, unexpected responses and
                           RespErr in STATUS, then 40% retries on all
                           streams
@@ -166,12 +176,18 @@ plusargs                  drives and checks                             findings
 ``+test=errors``          AWSIZE 3 and 5, FIXED and WRAP, an unaligned
                           address, plane 3, partial strobes, 1 and 256
                           beats, WLAST low, W before AW, the limit of
-                          eight writes owed, idle flush with
-                          FLUSH.IDLE 100 and 0
+                          eight writes owed and their B back to back
+                          on every stream, idle flush with
+                          FLUSH.IDLE 100 and 0, a core reset with
+                          every B list full and a 48-beat write under
+                          way, then 40-beat writes
 ``+test=deadline``        request credits one at a time: urgent
                           streams by deadline, round robin for the
-                          rest, a real-time stream turning urgent,
-                          QoS; deadlines across the wrap of the core
+                          rest, a real-time stream turning urgent
+                          beside one urgent over a 700-cycle window
+                          and one that stays calm, stamped while
+                          bit 9 of the core time is set, QoS;
+                          deadlines across the wrap of the core
                           time (past 16,384 cycles)
 ``+test=apb``             reset values, PSLVERR, partial strobes,       DR-9
                           unlisted bits, new NODE.ID and HOME, a class
@@ -207,10 +223,43 @@ Random start state
 ~~~~~~~~~~~~~~~~~~
 
 The bench cannot set the state of ``dut``. The netlist simulations of sign-off
-start from random states, and the reset runs (``reset_alone``,
-``reset_sweep``) are also run in the simulator with every flip-flop and
-memory of ``iocb`` starting from random values, with several seeds. The
-command is kept with the simulator's other settings (see the tools folder).
-The bench judges no output before the first reset has acted: the level check
-of the ready signals starts on the second edge, and the control outputs are
-checked for unknown values from 24 core cycles after the release.
+start from random and all-ones states. ``make -f tools/sim.mk random-start``
+runs ``reset_alone`` and ``reset_sweep`` in the simulator with every
+flip-flop and memory of ``iocb`` starting from random values, for four seeds,
+and then once more with every one of them unknown. The target fails on any
+run whose last line is not ``BENCH PASS``.
+
+No output is judged before the first reset has acted. The level check of the
+ready signals starts on the second edge, and from 60 core cycles after the
+first release every control output must be known at each edge of its clock,
+through later resets too:
+
+=========  ======================================================================
+port       outputs
+=========  ======================================================================
+CHI        ``chi_txlinkactivereq``, ``chi_rxlinkactiveack``, ``chi_txsactive``,
+           ``chi_txreqflitpend``, ``chi_txreqflitv``, ``chi_rxrsplcrdv``,
+           ``chi_txdatflitpend``, ``chi_txdatflitv``
+stream     ``awready``, ``wready``, ``bvalid`` of each stream
+APB        ``apb_pready``, ``apb_pslverr``
+=========  ======================================================================
+
+The request flit and the header of a data flit must also be known whenever
+their valid is high. In a two-state simulator these checks cannot fail.
+
+Mutants
+~~~~~~~
+
+Sign-off's mutant draws catch 26 of 30 over all modules and 19 of 20 in
+control logic. We believe three of the survivors change no output:
+
+- The reset value of the core time. Every deadline stamp and every urgency
+  test uses the time only as a difference against the same counter, so an
+  offset from reset cancels.
+- A stream's copy of the core reset that releases one stream cycle early. The
+  ready signals that it gates are already held low by the clear handshake,
+  which has not finished at that point.
+- The line store gate's enable held high or raised while idle. Apart from
+  power, this only acknowledges the first row write after an idle period one
+  core cycle earlier, and the interface gives no latency from a beat to its
+  request, so the bench does not judge it.
