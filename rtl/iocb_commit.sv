@@ -81,6 +81,8 @@ module iocb_commit (
   logic                  data_send;
   logic [344:0]          data_flit;
   logic                  response_valid;
+  logic [15:0]           response_entry;
+  logic [15:0]           response_opcode;
   logic [50:0]           response_flit;
 
   // Tracker
@@ -93,6 +95,7 @@ module iocb_commit (
   logic [15:0]           entry_home;
   logic [15:0][7:0]      entry_dbid;
   logic [15:0][6:0]      entry_target;
+  logic                  any_free_next;
   logic [15:0]           alloc_entry;
   logic [33:0]           alloc_addr;
   logic [2:0]            alloc_stream;
@@ -102,6 +105,7 @@ module iocb_commit (
   logic                  alloc_home;
   logic                  resend_valid;
   logic [3:0]            resend_index;
+  logic [15:0]           resend_entry;
   logic [3:0]            resend_type;
   logic                  resend_taken;
 
@@ -141,10 +145,13 @@ module iocb_commit (
     .data_send           (data_send),
     .data_flit           (data_flit),
     .response_valid      (response_valid),
+    .response_entry      (response_entry),
+    .response_opcode     (response_opcode),
     .response_flit       (response_flit)
   );
 
   iocb_commit_sched u_sched (
+    .clk_core       (clk_core),
     .clk_sched      (clk_sched),
     .rst_n          (rst_n),
     .head_valid     (head_valid),
@@ -169,6 +176,7 @@ module iocb_commit (
     .entry_mask     (entry_mask),
     .entry_urgent   (entry_urgent),
     .entry_home     (entry_home),
+    .any_free_next  (any_free_next),
     .alloc_entry    (alloc_entry),
     .alloc_addr     (alloc_addr),
     .alloc_stream   (alloc_stream),
@@ -178,6 +186,7 @@ module iocb_commit (
     .alloc_home     (alloc_home),
     .resend_valid   (resend_valid),
     .resend_index   (resend_index),
+    .resend_entry   (resend_entry),
     .resend_type    (resend_type),
     .resend_taken   (resend_taken),
     .request_credit (request_credit),
@@ -192,6 +201,8 @@ module iocb_commit (
     .cfg_hn0              (cfg_hn0),
     .cfg_hn1              (cfg_hn1),
     .response_valid       (response_valid),
+    .response_entry       (response_entry),
+    .response_opcode      (response_opcode),
     .response_flit        (response_flit),
     .alloc_entry          (alloc_entry),
     .alloc_addr           (alloc_addr),
@@ -209,8 +220,10 @@ module iocb_commit (
     .entry_home           (entry_home),
     .entry_dbid           (entry_dbid),
     .entry_target         (entry_target),
+    .any_free_next        (any_free_next),
     .resend_valid         (resend_valid),
     .resend_index         (resend_index),
+    .resend_entry         (resend_entry),
     .resend_type          (resend_type),
     .resend_taken         (resend_taken),
     .dbid_valid           (dbid_valid),

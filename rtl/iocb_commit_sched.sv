@@ -1,10 +1,13 @@
 // Commit scheduler: copies of the partitions' offers and the two-stage pick.
-// Stages A and B alternate on a fixed two-cycle cadence. Stage A checks each
-// stream's candidate against the tracker and the urgency window, and stage B
-// picks an urgent line by earliest deadline or else the next stream
-// round-robin, writes the tracker, sends the request and pops the stream.
-// Resends after a retry take the request channel in any cycle without a pick.
+// Stages A and B alternate on a fixed two-cycle cadence. Each stream's
+// candidate line is copied with its slack to the deadline at the edge before
+// stage A, and stage A checks it against the tracker and the urgency window
+// and orders the urgent lines. Stage B picks the earliest urgent line or else
+// the next stream round-robin, writes the tracker, sends the request and pops
+// the stream. Resends after a retry take the request channel in any cycle
+// without a pick.
 module iocb_commit_sched (
+  input  logic                  clk_core,
   input  logic                  clk_sched,
   input  logic                  rst_n,
 
@@ -35,6 +38,7 @@ module iocb_commit_sched (
   input  logic [15:0][3:0]      entry_mask,
   input  logic [15:0]           entry_urgent,
   input  logic [15:0]           entry_home,
+  input  logic                  any_free_next,
   output logic [15:0]           alloc_entry,
   output logic [33:0]           alloc_addr,
   output logic [2:0]            alloc_stream,
@@ -44,6 +48,7 @@ module iocb_commit_sched (
   output logic                  alloc_home,
   input  logic                  resend_valid,
   input  logic [3:0]            resend_index,
+  input  logic [15:0]           resend_entry,
   input  logic [3:0]            resend_type,
   output logic                  resend_taken,
 
@@ -57,137 +62,235 @@ module iocb_commit_sched (
   logic [7:0]            head_valid_q;
   logic [7:0][33:0]      head_addr_q;
   logic [7:0][3:0]       head_mask_q;
-  logic [7:0][13:0]      head_deadline_q;
   logic [7:0][4:0]       head_slot_q;
-  logic [7:0]            next_valid_q;
-  logic [7:0][33:0]      next_addr_q;
-  logic [7:0][3:0]       next_mask_q;
-  logic [7:0][13:0]      next_deadline_q;
+  logic [7:0]            candidate_valid;
+  logic [7:0][33:0]      candidate_addr;
+  logic [7:0][3:0]       candidate_mask;
+  logic [7:0][13:0]      candidate_deadline;
+  logic [7:0][7:0]       slack_low;
+  logic [7:0][6:0]       slack_high;
+  logic [7:0][6:0]       slack_high_carry;
+  logic [13:0]           now_q;
+  logic [7:0]            candidate_valid_q;
+  logic [7:0][33:0]      candidate_addr_q;
+  logic [7:0][3:0]       candidate_mask_q;
+  logic [7:0][6:0]       slack_low_q;
+  logic [7:0]            slack_carry_q;
+  logic [7:0][6:0]       slack_high_q;
+  logic [7:0][6:0]       slack_high_carry_q;
+  logic [7:0][13:0]      candidate_deadline_q;
 
   // Pick state
   logic                  stage_b_q;
-  logic [7:0][1:0]       popped_q;
+  logic                  stage_a_q;
   logic [7:0]            last_winner_q;
+  logic [7:0]            deadline_next_n_q;
+  logic [7:0]            deadline_head_n_q;
   logic [7:0]            round_robin_above_q;
   logic [7:0]            pop_q;
 
   // Stage A
-  logic [7:0]            candidate_valid;
-  logic [7:0][33:0]      candidate_addr;
-  logic [7:0][13:0]      candidate_deadline;
-  logic [7:0][3:0]       candidate_mask;
+  logic [7:0]            overdue;
+  logic [7:0]            in_window_plain;
+  logic [7:0]            in_window_carry;
   logic [7:0]            conflict;
   logic [7:0]            eligible;
   logic [7:0]            urgent;
   logic [7:0]            full;
   logic [7:0]            home;
-  logic [7:0][13:0]      slack;
-  logic [7:0][13:0]      beyond_window;
+  logic [7:0]            in_window;
+  logic [7:0]            due;
   logic [63:0]           byte_addr;
-  // Only the sign of each deadline difference is used.
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [13:0]           deadline_gap;
-  /* verilator lint_on UNUSEDSIGNAL */
   logic [7:0][7:0]       earlier;
+  logic [7:0][7:0]       ahead;
   logic [7:0]            eligible_q;
   logic [7:0]            urgent_q;
+  logic [7:0]            conflict_q;
   logic [7:0]            full_q;
   logic [7:0]            home_q;
-  logic [7:0][7:0]       earlier_q;
+  logic [7:0][7:0]       ahead_q;
 
   // Stage B
   logic [7:0]            urgent_winner;
   logic                  use_urgent;
-  logic [7:0]            round_robin_masked;
-  logic [7:0]            round_robin_request;
+  logic                  urgent_home;
+  logic                  urgent_full;
+  logic                  round_robin_home;
+  logic                  round_robin_full;
+  logic                  round_robin_urgent;
+  logic [7:0][7:0]       round_robin_before;
   logic [7:0]            round_robin_winner;
   logic [7:0]            winner;
   logic [15:0]           free;
+  logic [15:0]           free_below;
   logic [15:0]           free_entry;
   logic [3:0]            free_index;
   logic                  fire;
   logic                  resend_go;
+  logic                  pick_open_q;
+  logic                  pick_now_q;
+  logic                  pick_select_q;
+  logic [7:0]            pick_ready;
 
   // Request fields
   logic                  request_urgent;
   logic                  request_home;
   logic [3:0]            request_txn;
   logic                  request_full;
+  logic                  alloc_full;
   logic [33:0]           request_addr;
   logic [3:0]            request_pcrd_type;
+  logic                  resend_urgent;
+  logic                  resend_home;
+  logic                  resend_full;
+  logic [33:0]           resend_addr;
+  logic [15:0]           resend_open;
+
+  // 14-bit a + b + carry_in, with the upper half formed for both carries
+  // out of the lower half to shorten the carry chain
+  function automatic logic [13:0] split_sum(logic [13:0] a, logic [13:0] b, logic carry_in);
+    logic [7:0] low;
+    logic [6:0] high;
+    logic [6:0] high_carry;
+    low = {1'b0, a[6:0]} + {1'b0, b[6:0]} + {7'd0, carry_in};
+    high = a[13:7] + b[13:7];
+    high_carry = a[13:7] + b[13:7] + 7'd1;
+    return {low[7] ? high_carry : high, low[6:0]};
+  endfunction
 
   // Offer copies
   always_ff @(posedge clk_sched) begin
     if (!rst_n) begin
       head_valid_q <= 8'd0;
-      next_valid_q <= 8'd0;
     end else begin
       head_valid_q <= head_valid;
-      next_valid_q <= next_valid;
     end
   end
 
   always_ff @(posedge clk_sched) begin
     head_addr_q <= head_addr;
     head_mask_q <= head_mask;
-    head_deadline_q <= head_deadline;
     head_slot_q <= head_slot;
-    next_addr_q <= next_addr;
-    next_mask_q <= next_mask;
-    next_deadline_q <= next_deadline;
   end
 
-  // Stage A: candidate, conflict and urgency
-  // A stream popped in the last three cycles still shows the popped line in
-  // its head copy, so its candidate is the copy of the next line.
+  // Candidate copies
+  // At the edge that ends stage B the last winner's head offer still shows
+  // the line it popped, so its candidate is taken from the next offer. In the
+  // stage A right after its own pick the winner is excluded anyway.
   always_comb begin
     for (int s = 0; s < 8; s++) begin
-      if (popped_q[s] != 2'd0) begin
-        candidate_valid[s] = next_valid_q[s];
-        candidate_addr[s] = next_addr_q[s];
-        candidate_deadline[s] = next_deadline_q[s];
-        candidate_mask[s] = next_mask_q[s];
+      if (last_winner_q[s]) begin
+        candidate_valid[s] = next_valid[s];
+        candidate_addr[s] = next_addr[s];
+        candidate_mask[s] = next_mask[s];
       end else begin
-        candidate_valid[s] = head_valid_q[s];
-        candidate_addr[s] = head_addr_q[s];
-        candidate_deadline[s] = head_deadline_q[s];
-        candidate_mask[s] = head_mask_q[s];
+        candidate_valid[s] = head_valid[s];
+        candidate_addr[s] = head_addr[s];
+        candidate_mask[s] = head_mask[s];
       end
     end
   end
 
+  // Slack before the copy
+  // The slack is deadline - now - 1 here and deadline - now in stage A, since
+  // now steps by one a cycle and the gate, open while a line is offered or an
+  // entry is in use, gives a valid candidate its stage A in the next cycle.
+  // The upper half is copied for both carries out of the lower half and
+  // chosen in stage A, which keeps the carry chain short. The deadline select
+  // has its own copies of last_winner_q, loaded for stage B only and held
+  // inverted for the flops' inverted output, so the adders do not wait for
+  // the wide fan-out of the other selects. now_q is a copy of now, which
+  // starts at zero with the reset and steps with it, and keeps the adders'
+  // load off the time counter.
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      now_q <= 14'd0;
+    end else begin
+      now_q <= now + 14'd1;
+    end
+  end
+
+  always_comb begin
+    for (int s = 0; s < 8; s++) begin
+      candidate_deadline[s] = (next_deadline[s] & {14{!deadline_next_n_q[s]}})
+                              | (head_deadline[s] & {14{!deadline_head_n_q[s]}});
+      slack_low[s] = {1'b0, candidate_deadline[s][6:0]} + {1'b0, ~now_q[6:0]};
+      slack_high[s] = candidate_deadline[s][13:7] + ~now_q[13:7];
+      slack_high_carry[s] = candidate_deadline[s][13:7] + ~now_q[13:7] + 7'd1;
+    end
+  end
+
+  always_ff @(posedge clk_sched) begin
+    if (!rst_n) begin
+      candidate_valid_q <= 8'd0;
+    end else begin
+      candidate_valid_q <= candidate_valid;
+    end
+  end
+
+  always_ff @(posedge clk_sched) begin
+    candidate_addr_q <= candidate_addr;
+    candidate_mask_q <= candidate_mask;
+    for (int s = 0; s < 8; s++) begin
+      slack_low_q[s] <= slack_low[s][6:0];
+      slack_carry_q[s] <= slack_low[s][7];
+      slack_high_q[s] <= slack_high[s];
+      slack_high_carry_q[s] <= slack_high_carry[s];
+    end
+    candidate_deadline_q <= candidate_deadline;
+  end
+
+  // Stage A: conflict and urgency
   always_comb begin
     for (int s = 0; s < 8; s++) begin
       conflict[s] = 1'b0;
       for (int e = 0; e < 16; e++) begin
-        conflict[s] = conflict[s] | (entry_valid[e] & (entry_addr[e] == candidate_addr[s]));
+        conflict[s] = conflict[s] | (entry_valid[e] & (entry_addr[e] == candidate_addr_q[s]));
       end
     end
   end
 
-  // A line is urgent when deadline - now, as a signed 14-bit number, is at most
-  // the window. That holds when deadline - now or deadline - now - window - 1 is
-  // negative, so two subtraction signs replace a subtract followed by a compare.
+  // A line is urgent when its slack, as a signed 14-bit number, is at most
+  // the window. That holds when the slack or slack - window - 1 is negative,
+  // so two signs replace a subtract followed by a compare. Both are formed
+  // for either upper half of the slack and chosen by its carry. The conflict
+  // comes last, so it is kept apart from the time check.
   always_comb begin
     for (int s = 0; s < 8; s++) begin
-      slack[s] = candidate_deadline[s] - now;
-      beyond_window[s] = candidate_deadline[s] - now - {1'b0, cfg_window[s]} - 14'd1;
-      eligible[s] = candidate_valid[s] & ~last_winner_q[s] & ~conflict[s];
-      urgent[s] = eligible[s] & cfg_class[s] & (slack[s][13] | beyond_window[s][13]);
-      full[s] = &candidate_mask[s];
-      byte_addr = {24'd0, candidate_addr[s], 6'd0};
+      overdue[s] = slack_carry_q[s] ? slack_high_carry_q[s][6] : slack_high_q[s][6];
+      in_window_plain[s] = split_sum({slack_high_q[s], slack_low_q[s]}, ~{1'b0, cfg_window[s]}, 1'b0)[13];
+      in_window_carry[s] = split_sum({slack_high_carry_q[s], slack_low_q[s]}, ~{1'b0, cfg_window[s]},
+                                     1'b0)[13];
+      in_window[s] = slack_carry_q[s] ? in_window_carry[s] : in_window_plain[s];
+      due[s] = candidate_valid_q[s] & ~last_winner_q[s] & cfg_class[s] & (overdue[s] | in_window[s]);
+      eligible[s] = candidate_valid_q[s] & ~last_winner_q[s] & ~conflict[s];
+      urgent[s] = due[s] & ~conflict[s];
+      full[s] = &candidate_mask_q[s];
+      byte_addr = {24'd0, candidate_addr_q[s], 6'd0};
       home[s] = byte_addr[cfg_hn_bit];
     end
   end
 
-  // Earliest deadline order: earlier[i][j] for i < j when deadline j - deadline i
-  // is not negative, so equal deadlines go to the lower stream.
+  // Stage A: order among the lines in their window
+  // earlier[i][j] for i < j when deadline j - deadline i is not negative, so
+  // equal deadlines go to the lower stream. ahead[i][j] is set when stream j
+  // has no line in its window or comes after stream i. The conflicts, which
+  // come last, are applied in stage B.
   always_comb begin
     earlier = '0;
+    ahead = '0;
     for (int i = 0; i < 8; i++) begin
       for (int j = i + 1; j < 8; j++) begin
-        deadline_gap = candidate_deadline[j] - candidate_deadline[i];
-        earlier[i][j] = ~deadline_gap[13];
+        earlier[i][j] = ~split_sum(candidate_deadline_q[j], ~candidate_deadline_q[i], 1'b1)[13];
+      end
+    end
+    for (int i = 0; i < 8; i++) begin
+      for (int j = 0; j < 8; j++) begin
+        if (j < i) begin
+          ahead[i][j] = ~due[j] | ~earlier[j][i];
+        end else if (j > i) begin
+          ahead[i][j] = ~due[j] | earlier[i][j];
+        end
       end
     end
   end
@@ -206,48 +309,68 @@ module iocb_commit_sched (
     if (!stage_b_q) begin
       full_q <= full;
       home_q <= home;
-      earlier_q <= earlier;
+      conflict_q <= conflict;
+      ahead_q <= ahead;
     end
   end
 
-  // Stage B: urgent by earliest deadline
+  // Stage B: urgent line with the earliest deadline
   // With deadlines spread over more than half the time range the order can
   // form a cycle and leave no urgent winner. Round-robin then takes the slot.
   always_comb begin
     for (int i = 0; i < 8; i++) begin
       urgent_winner[i] = urgent_q[i];
       for (int j = 0; j < 8; j++) begin
-        if (j < i) begin
-          urgent_winner[i] = urgent_winner[i] & (~urgent_q[j] | ~earlier_q[j][i]);
-        end else if (j > i) begin
-          urgent_winner[i] = urgent_winner[i] & (~urgent_q[j] | earlier_q[i][j]);
+        if (j != i) begin
+          urgent_winner[i] = urgent_winner[i] & (conflict_q[j] | ahead_q[i][j]);
+        end
+      end
+    end
+  end
+
+  // Stage B: round-robin after the last round-robin winner
+  // The order is the streams above the last winner, then the others, each
+  // from the lowest. round_robin_before[s][t] is set when stream t comes
+  // before stream s, which depends only on round_robin_above_q, so the
+  // choice is one term per pair like the urgent one.
+  always_comb begin
+    for (int s = 0; s < 8; s++) begin
+      round_robin_winner[s] = eligible_q[s];
+      for (int t = 0; t < 8; t++) begin
+        if (t < s) begin
+          round_robin_before[s][t] = round_robin_above_q[t] | ~round_robin_above_q[s];
+        end else begin
+          round_robin_before[s][t] = round_robin_above_q[t] & ~round_robin_above_q[s];
+        end
+        if (t != s) begin
+          round_robin_winner[s] = round_robin_winner[s] & (~eligible_q[t] | ~round_robin_before[s][t]);
         end
       end
     end
   end
 
   assign use_urgent = |urgent_winner;
-
-  // Stage B: round-robin after the last round-robin winner
-  assign round_robin_masked = eligible_q & round_robin_above_q;
-  assign round_robin_request = (|round_robin_masked) ? round_robin_masked : eligible_q;
-  assign round_robin_winner = round_robin_request & (~round_robin_request + 8'd1);
   assign winner = use_urgent ? urgent_winner : round_robin_winner;
 
   // Stage B: free entry and fire
   assign free = ~entry_valid;
-  assign free_entry = free & (~free + 16'd1);
 
   always_comb begin
     free_index = 4'd0;
     for (int e = 0; e < 16; e++) begin
-      if (free_entry[e]) begin
-        free_index = 4'(e);
-      end
+      free_below[e] = |(free & ((16'd1 << e) - 16'd1));
+      free_entry[e] = free[e] & ~free_below[e];
+      free_index = free_index | (4'(e) & {4{free_entry[e]}});
     end
   end
 
-  assign fire = stage_b_q && (|eligible_q) && (|free) && request_credit;
+  // pick_open_q marks a stage B with a free entry, and pick_now_q one that
+  // also has an eligible stream. Both are set at the end of stage A, which
+  // allocates no entry, so the wide fan-out of the pick starts at a flop.
+  // pick_select_q is a copy of pick_now_q for the request field selects. The
+  // conflicts come last, so everything else is formed in pick_ready first.
+  assign pick_ready = candidate_valid_q & ~last_winner_q & {8{stage_a_q && any_free_next}};
+  assign fire = pick_now_q && request_credit;
 
   // Tracker write
   // Fields come from the head copy. A stream whose stage A candidate was the
@@ -259,43 +382,54 @@ module iocb_commit_sched (
     alloc_slot = '0;
     alloc_mask = '0;
     for (int s = 0; s < 8; s++) begin
-      if (winner[s]) begin
-        alloc_addr = alloc_addr | head_addr_q[s];
-        alloc_stream = alloc_stream | 3'(s);
-        alloc_slot = alloc_slot | head_slot_q[s];
-        alloc_mask = alloc_mask | head_mask_q[s];
-      end
+      alloc_addr = alloc_addr | (head_addr_q[s] & {34{winner[s]}});
+      alloc_stream = alloc_stream | (3'(s) & {3{winner[s]}});
+      alloc_slot = alloc_slot | (head_slot_q[s] & {5{winner[s]}});
+      alloc_mask = alloc_mask | (head_mask_q[s] & {4{winner[s]}});
     end
   end
 
+  // The one-bit fields are formed for both kinds of winner and selected
+  // last, which keeps them off the winner's fan-out.
+  assign urgent_home = |(urgent_winner & home_q);
+  assign urgent_full = |(urgent_winner & full_q);
+  assign round_robin_home = |(round_robin_winner & home_q);
+  assign round_robin_full = |(round_robin_winner & full_q);
+  assign round_robin_urgent = |(round_robin_winner & urgent_q);
+
   assign alloc_entry = fire ? free_entry : 16'd0;
-  assign alloc_urgent = |(winner & urgent_q);
-  assign alloc_home = |(winner & home_q);
+  assign alloc_urgent = use_urgent | round_robin_urgent;
+  assign alloc_home = use_urgent ? urgent_home : round_robin_home;
+  assign alloc_full = use_urgent ? urgent_full : round_robin_full;
 
   // Pick state
   always_ff @(posedge clk_sched) begin
     if (!rst_n) begin
       stage_b_q <= 1'b0;
-      popped_q <= '0;
+      stage_a_q <= 1'b1;
+      pick_open_q <= 1'b0;
+      pick_now_q <= 1'b0;
+      pick_select_q <= 1'b0;
       last_winner_q <= 8'd0;
+      deadline_next_n_q <= 8'hff;
+      deadline_head_n_q <= 8'hff;
       round_robin_above_q <= 8'hff;
       pop_q <= 8'd0;
     end else begin
       stage_b_q <= !stage_b_q;
+      stage_a_q <= stage_b_q;
+      pick_open_q <= stage_a_q && any_free_next;
+      pick_now_q <= |(pick_ready & ~conflict);
+      pick_select_q <= |(pick_ready & ~conflict);
       pop_q <= fire ? winner : 8'd0;
-      for (int s = 0; s < 8; s++) begin
-        if (fire && winner[s]) begin
-          popped_q[s] <= 2'd3;
-        end else if (popped_q[s] != 2'd0) begin
-          popped_q[s] <= popped_q[s] - 2'd1;
-        end
-      end
-      if (stage_b_q) begin
+      if (!stage_a_q) begin
         last_winner_q <= fire ? winner : 8'd0;
       end
+      deadline_next_n_q <= stage_a_q ? ~last_winner_q : 8'hff;
+      deadline_head_n_q <= stage_a_q ? last_winner_q : 8'hff;
       if (fire && !use_urgent) begin
         for (int s = 0; s < 8; s++) begin
-          round_robin_above_q[s] <= |(winner & ((8'd1 << s) - 8'd1));
+          round_robin_above_q[s] <= |(round_robin_winner & ((8'd1 << s) - 8'd1));
         end
       end
     end
@@ -304,16 +438,34 @@ module iocb_commit_sched (
   assign pop = pop_q;
 
   // Request channel, picks first
-  assign resend_go = resend_valid && !fire && request_credit;
+  // The pick's fields are zero outside a stage B with a free entry or when
+  // no stream is eligible, and the resend's fields are zero while a pick can
+  // go, so the flit is their OR and no wide select waits for the credit.
+  assign resend_go = resend_valid && request_credit && !pick_now_q;
   assign resend_taken = resend_go;
-  assign request_send = fire || resend_go;
+  assign request_send = request_credit && (pick_now_q || resend_valid);
 
-  assign request_urgent = fire ? alloc_urgent : entry_urgent[resend_index];
-  assign request_home = fire ? alloc_home : entry_home[resend_index];
-  assign request_txn = fire ? free_index : resend_index;
-  assign request_full = fire ? (|(winner & full_q)) : (&entry_mask[resend_index]);
-  assign request_addr = fire ? alloc_addr : entry_addr[resend_index];
-  assign request_pcrd_type = fire ? 4'd0 : resend_type;
+  // Resend fields, selected by the one-hot resend entry
+  always_comb begin
+    resend_urgent = 1'b0;
+    resend_home = 1'b0;
+    resend_full = 1'b0;
+    resend_addr = '0;
+    for (int e = 0; e < 16; e++) begin
+      resend_open[e] = resend_entry[e] & !pick_select_q;
+      resend_urgent = resend_urgent | (resend_open[e] & entry_urgent[e]);
+      resend_home = resend_home | (resend_open[e] & entry_home[e]);
+      resend_full = resend_full | (resend_open[e] & (&entry_mask[e]));
+      resend_addr = resend_addr | (entry_addr[e] & {34{resend_open[e]}});
+    end
+  end
+
+  assign request_urgent = (alloc_urgent && pick_open_q) || resend_urgent;
+  assign request_home = (alloc_home && pick_open_q) || resend_home;
+  assign request_txn = (free_index & {4{pick_select_q}}) | (resend_index & {4{!pick_select_q}});
+  assign request_full = (alloc_full && pick_open_q) || resend_full;
+  assign request_addr = (alloc_addr & {34{pick_open_q}}) | resend_addr;
+  assign request_pcrd_type = resend_type & {4{!pick_select_q}};
 
   assign request_flit[3:0] = request_urgent ? 4'd15 : 4'd8;
   assign request_flit[10:4] = request_home ? cfg_hn1 : cfg_hn0;
@@ -324,7 +476,7 @@ module iocb_commit_sched (
   assign request_flit[50:48] = 3'd6;
   assign request_flit[94:51] = {4'd0, request_addr, 6'd0};
   assign request_flit[96:95] = 2'd0;
-  assign request_flit[97] = fire;
+  assign request_flit[97] = pick_now_q;
   assign request_flit[99:98] = 2'd0;
   assign request_flit[103:100] = request_pcrd_type;
   assign request_flit[107:104] = 4'b1101;
@@ -332,6 +484,26 @@ module iocb_commit_sched (
   assign request_flit[116:109] = 8'd0;
 
   // Checks
+  assert property (@(posedge clk_core) disable iff (!rst_n)
+    now_q == now)
+    else $error("pick: copy of the time differs from the time");
+
+  assert property (@(posedge clk_sched) disable iff (!rst_n)
+    stage_a_q != stage_b_q)
+    else $error("pick: stage copies agree");
+
+  assert property (@(posedge clk_sched) disable iff (!rst_n)
+    pick_open_q == (stage_b_q && (|free)))
+    else $error("pick: open flag differs from the stage and the tracker");
+
+  assert property (@(posedge clk_sched) disable iff (!rst_n)
+    pick_now_q == (pick_open_q && (|eligible_q)) && pick_select_q == pick_now_q)
+    else $error("pick: pick flag differs from the eligible streams");
+
+  assert property (@(posedge clk_sched) disable iff (!rst_n)
+    request_send == (fire || resend_go))
+    else $error("pick: send differs from the pick and the resend");
+
   assert property (@(posedge clk_sched) disable iff (!rst_n)
     fire |-> $onehot(winner))
     else $error("pick: winner is not one stream");

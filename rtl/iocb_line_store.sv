@@ -4,6 +4,8 @@
 // while the line store gate is open, and only when its tag differs from the
 // tag of the last row written for that stream. Read data is registered beside
 // the SRAM in the next cycle, then gathered into one register a cycle later.
+// A register beside an SRAM that was not read holds zeros, so the gathering is
+// a plain OR that needs no select across the band.
 module iocb_line_store (
   input  logic                  clk_core,
   input  logic                  clk_store,
@@ -65,19 +67,23 @@ module iocb_line_store (
   assign read_in_flight = |read_pending_q;
 
   // Read data beside each SRAM
+  // The store gate stays open for the edge after a read's data is taken, so
+  // every register is back at zero before the gate can close.
   always_ff @(posedge clk_store) begin
     for (int s = 0; s < 8; s++) begin
       if (read_pending_q[s]) begin
         row_data_q[s] <= ram_read_data[s];
+      end else begin
+        row_data_q[s] <= '0;
       end
     end
   end
 
-  // One-hot collection
+  // Collection
   always_comb begin
     collected = '0;
     for (int s = 0; s < 8; s++) begin
-      collected = collected | (row_data_q[s] & {256{collect_q[s]}});
+      collected = collected | row_data_q[s];
     end
   end
 

@@ -40,15 +40,24 @@ module iocb_read_path (
 
   logic [15:0][3:0] queue_q;
   logic [4:0]       queue_count_q;
-  logic             queue_empty;
+  logic             queue_empty_q;
+  logic [4:0]       queue_count_up;
+  logic [4:0]       queue_count_down;
+  logic [16:0]      queue_count_is;
+  logic [15:0]      queue_load;
+  logic [15:0]      queue_shift;
+  logic             queue_drain;
   logic             queue_push;
   logic             queue_pop;
 
-  logic             path_free;
+  logic             path_free_q;
+  logic             issue_first;
   logic             start;
   logic [3:0]       start_index;
   logic [2:0]       start_stream;
 
+  logic [7:0]       start_enable;
+  logic [7:0]       read_enable_next;
   logic [7:0]       read_enable_q;
   logic [5:0]       read_row_q;
   logic             issue_valid_q;
@@ -67,48 +76,81 @@ module iocb_read_path (
   // Start or queue
   // The queue shifts towards entry 0 so that its head is a register and the
   // start does not wait for a read pointer mux before the tracker lookup.
-  assign queue_empty = (queue_count_q == 5'd0);
-  assign path_free = !(issue_valid_q && !issue_second_q);
-  assign start = path_free && data_credit_pair && (dbid_valid || !queue_empty);
-  assign start_index = queue_empty ? dbid_index : queue_q[0];
+  assign issue_first = issue_valid_q && !issue_second_q;
+  assign queue_drain = path_free_q && data_credit_pair;
+  assign start = queue_drain && (dbid_valid || !queue_empty_q);
+  assign start_index = queue_empty_q ? dbid_index : queue_q[0];
   assign start_stream = entry_stream[start_index];
-  assign queue_pop = path_free && data_credit_pair && !queue_empty;
-  assign queue_push = dbid_valid && !(path_free && data_credit_pair && queue_empty);
+  assign queue_pop = queue_drain && !queue_empty_q;
+  assign queue_push = dbid_valid && !(queue_drain && queue_empty_q);
   assign data_reserve = start;
+
+  // The push comes late from the response decode, so it only selects
+  // between counts formed from the registers. Each slot has its own load and
+  // shift enables, formed from the count, so the pop does not drive all 64
+  // bits from one net. The slot after the last one takes the decoded index
+  // in every cycle, and a slot past the new count may take either value.
+  assign queue_count_up = queue_count_q + 5'd1;
+  assign queue_count_down = queue_count_q - 5'd1;
+
+  always_comb begin
+    for (int i = 0; i < 17; i++) begin
+      queue_count_is[i] = (queue_count_q == 5'(i));
+    end
+    for (int i = 0; i < 16; i++) begin
+      queue_load[i] = queue_count_is[i] || (queue_count_is[i + 1] && queue_drain);
+      queue_shift[i] = queue_drain && (queue_count_q > 5'(i + 1));
+    end
+  end
 
   always_ff @(posedge clk_sched) begin
     if (!rst_n) begin
       queue_count_q <= 5'd0;
-    end else begin
-      queue_count_q <= queue_count_q + {4'd0, queue_push} - {4'd0, queue_pop};
+      queue_empty_q <= 1'b1;
+    end else if (queue_push && !queue_pop) begin
+      queue_count_q <= queue_count_up;
+      queue_empty_q <= 1'b0;
+    end else if (queue_pop && !queue_push) begin
+      queue_count_q <= queue_count_down;
+      queue_empty_q <= queue_count_is[1];
     end
   end
 
   always_ff @(posedge clk_sched) begin
     for (int i = 0; i < 16; i++) begin
-      if (queue_push && 5'(i) == queue_count_q - {4'd0, queue_pop}) begin
+      if (queue_load[i]) begin
         queue_q[i] <= dbid_index;
-      end else if (queue_pop && i < 15) begin
+      end else if (queue_shift[i] && i < 15) begin
         queue_q[i] <= queue_q[(i + 1) % 16];
       end
     end
   end
 
   // Row reads, first row then second
+  // path_free_q is a copy of !issue_first for the start, which is low
+  // exactly after a start.
+  // A start never meets the second row read, so the enables hold for that
+  // read and otherwise follow the start. The late DBID comes last.
+  assign start_enable = 8'd1 << start_stream;
+  assign read_enable_next = (read_enable_q & {8{issue_first}})
+                            | (start_enable & {8{queue_drain && !queue_empty_q}})
+                            | (start_enable & {8{queue_drain && dbid_valid}});
+
   always_ff @(posedge clk_sched) begin
     if (!rst_n) begin
       read_enable_q <= 8'd0;
       issue_valid_q <= 1'b0;
       issue_second_q <= 1'b0;
+      path_free_q <= 1'b1;
     end else begin
+      path_free_q <= !start;
+      read_enable_q <= read_enable_next;
       if (start) begin
-        read_enable_q <= 8'd1 << start_stream;
         issue_valid_q <= 1'b1;
         issue_second_q <= 1'b0;
-      end else if (!path_free) begin
+      end else if (issue_first) begin
         issue_second_q <= 1'b1;
       end else begin
-        read_enable_q <= 8'd0;
         issue_valid_q <= 1'b0;
       end
     end
@@ -118,7 +160,7 @@ module iocb_read_path (
     if (start) begin
       issue_index_q <= start_index;
       read_row_q <= {entry_slot[start_index], 1'b0};
-    end else if (!path_free) begin
+    end else if (issue_first) begin
       read_row_q[0] <= 1'b1;
     end
   end
@@ -166,12 +208,20 @@ module iocb_read_path (
 
   // The line store gate must open for the row read, so a DBID that is only
   // being decoded already counts as a line waiting for data.
-  assign data_busy = dbid_valid || !queue_empty || issue_valid_q || (delay_valid_q != 3'd0);
+  assign data_busy = dbid_valid || !queue_empty_q || issue_valid_q || (delay_valid_q != 3'd0);
 
   // Checks
   assert property (@(posedge clk_sched) disable iff (!rst_n)
     $onehot0(read_enable_q))
     else $error("read path: two SRAMs read in one cycle");
+
+  assert property (@(posedge clk_sched) disable iff (!rst_n)
+    path_free_q == !issue_first)
+    else $error("read path: free flag differs from the issue state");
+
+  assert property (@(posedge clk_sched) disable iff (!rst_n)
+    queue_empty_q == (queue_count_q == 5'd0))
+    else $error("read path: empty flag differs from the count");
 
   assert property (@(posedge clk_sched) disable iff (!rst_n)
     queue_count_q <= 5'd16)

@@ -14,8 +14,11 @@ module iocb_tracker (
 
   // Responses
   input  logic                  response_valid,
-  // QoS, TgtID, Resp, FwdState and TraceTag are ignored.
+  input  logic [15:0]           response_entry,
+  // QoS, TgtID, Resp, FwdState and TraceTag are ignored, and so are the
+  // opcodes that the tracker does not take.
   /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [15:0]           response_opcode,
   input  logic [50:0]           response_flit,
   /* verilator lint_on UNUSEDSIGNAL */
 
@@ -37,10 +40,12 @@ module iocb_tracker (
   output logic [15:0]           entry_home,
   output logic [15:0][7:0]      entry_dbid,
   output logic [15:0][6:0]      entry_target,
+  output logic                  any_free_next,
 
   // Resend
   output logic                  resend_valid,
   output logic [3:0]            resend_index,
+  output logic [15:0]           resend_entry,
   output logic [3:0]            resend_type,
   input  logic                  resend_taken,
 
@@ -73,7 +78,9 @@ module iocb_tracker (
   localparam logic [1:0] RESEND_SETTLE = 2'd2;
 
   // Entry state
+  logic [15:0]          valid_next;
   logic [15:0]          valid_q;
+  logic [15:0]          free_q;
   logic [15:0]          allow_retry_q;
   logic [15:0]          retried_q;
   logic [15:0]          dbid_seen_q;
@@ -92,37 +99,59 @@ module iocb_tracker (
 
   // Response fields
   logic [6:0]           source;
-  logic [7:0]           txn_id;
-  logic [3:0]           opcode;
   logic [1:0]           resp_err;
   logic [7:0]           dbid;
   logic [3:0]           pcrd_type;
   logic [3:0]           index;
-  logic                 known_entry;
-  logic                 waiting_first;
-  logic                 take_retry;
-  logic                 take_comp;
-  logic                 take_dbid;
-  logic                 take_comp_dbid;
+  logic [15:0]          waiting_first;
+  logic [15:0]          take_retry;
+  logic [15:0]          take_comp;
+  logic [15:0]          take_dbid;
+  logic [15:0]          load_dbid;
+  logic                 dbid_for_entry;
+  logic                 comp_dbid_for_entry;
   logic                 expected;
   logic                 grant;
   logic                 grant_home0;
   logic                 grant_home1;
+  logic                 grant_other;
 
   // Completion
   logic [15:0]          finished;
+  logic [15:0]          finished_below;
   logic [15:0]          report;
   logic [7:0]           report_stream;
   logic [4:0]           report_slot;
+  logic [15:0][12:0]    report_leaf;
+  logic [7:0][12:0]     report_pair;
+  logic [3:0][12:0]     report_quad;
+  logic [1:0][12:0]     report_octet;
+  logic [12:0]          report_field;
 
   // Credits and resend
   logic [1:0][15:0][4:0] credit_q;
+  logic [1:0][15:0][4:0] credit_next;
+  logic [1:0][15:0]     credit_add_q;
+  logic [1:0][15:0]     credit_take;
+  logic [1:0][15:0][4:0] credit_flip;
+  logic [4:0][4:0]      credit_below;
   logic [1:0][15:0]     credit_nonzero;
+  logic                 take_q;
+  logic                 take_home_q;
+  logic [3:0]           take_type_q;
+  logic [15:0]          source_hn0;
+  logic [15:0]          source_hn1;
+  logic [1:0][15:0]     home_ready;
   logic [15:0]          resend_ready;
   logic [15:0]          resend_ready_q;
+  logic [15:0]          resend_below;
   logic [15:0]          resend_pick;
+  logic [3:0]           resend_pick_index;
+  logic                 resend_pick_home;
+  logic [3:0]           resend_pick_type;
   logic [1:0]           resend_state_q;
   logic [3:0]           resend_index_q;
+  logic [15:0]          resend_entry_q;
   logic                 resend_home_q;
   logic [3:0]           resend_type_q;
 
@@ -132,50 +161,97 @@ module iocb_tracker (
 
   // Response decode
   assign source = response_flit[17:11];
-  assign txn_id = response_flit[25:18];
-  assign opcode = response_flit[29:26];
   assign resp_err = response_flit[31:30];
   assign dbid = response_flit[45:38];
   assign pcrd_type = response_flit[49:46];
-  assign index = txn_id[3:0];
+  assign index = response_flit[21:18];
 
-  assign known_entry = (txn_id[7:4] == 4'd0) && valid_q[index];
-  assign waiting_first = known_entry && !retried_q[index];
+  // Per entry, from the link's TxnID and opcode decodes, which hold
+  // response_valid
+  always_comb begin
+    for (int e = 0; e < 16; e++) begin
+      waiting_first[e] = response_entry[e] && valid_q[e] && !retried_q[e];
+      take_retry[e] = waiting_first[e] && response_opcode[OP_RETRY_ACK] && allow_retry_q[e]
+                      && !dbid_seen_q[e] && !comp_seen_q[e];
+      take_comp[e] = waiting_first[e] && !comp_seen_q[e]
+                     && (response_opcode[OP_COMP] || (response_opcode[OP_COMP_DBID] && !dbid_seen_q[e]));
+      take_dbid[e] = waiting_first[e] && !dbid_seen_q[e]
+                     && (response_opcode[OP_DBID] || (response_opcode[OP_COMP_DBID] && !comp_seen_q[e]));
+    end
+  end
 
-  assign take_retry = response_valid && (opcode == OP_RETRY_ACK) && waiting_first
-                      && allow_retry_q[index] && !dbid_seen_q[index] && !comp_seen_q[index];
-  assign take_comp = response_valid && (opcode == OP_COMP) && waiting_first
-                     && !comp_seen_q[index];
-  assign take_dbid = response_valid && (opcode == OP_DBID) && waiting_first
-                     && !dbid_seen_q[index];
-  assign take_comp_dbid = response_valid && (opcode == OP_COMP_DBID) && waiting_first
-                          && !dbid_seen_q[index] && !comp_seen_q[index];
+  // DBID and responder registers load on any DBID to an entry that has none
+  // yet. Before its own DBID arrives they are not read, and a separate enable
+  // keeps their 15 loads off the decode of dbid_valid.
+  always_comb begin
+    for (int e = 0; e < 16; e++) begin
+      load_dbid[e] = response_entry[e] && !dbid_seen_q[e]
+                     && (response_opcode[OP_DBID] || response_opcode[OP_COMP_DBID]);
+    end
+  end
 
-  assign grant = response_valid && (opcode == OP_PCRD_GRANT);
+  assign grant = response_opcode[OP_PCRD_GRANT];
   assign grant_home0 = grant && (source == cfg_hn0);
   assign grant_home1 = grant && (source == cfg_hn1) && (source != cfg_hn0);
+  assign grant_other = grant && (source != cfg_hn0) && (source != cfg_hn1);
 
-  assign expected = take_retry || take_comp || take_dbid || take_comp_dbid || grant
-                    || (opcode == OP_LCRD_RETURN);
+  assign expected = (|take_retry) || (|take_comp) || (|take_dbid) || grant
+                    || response_opcode[OP_LCRD_RETURN];
 
-  assign dbid_valid = take_dbid || take_comp_dbid;
+  // The same as |take_dbid, with the opcodes applied after the entry OR so
+  // that the read path sees the DBID early.
+  always_comb begin
+    dbid_for_entry = 1'b0;
+    comp_dbid_for_entry = 1'b0;
+    for (int e = 0; e < 16; e++) begin
+      dbid_for_entry = dbid_for_entry
+                       | (response_entry[e] && valid_q[e] && !retried_q[e] && !dbid_seen_q[e]);
+      comp_dbid_for_entry = comp_dbid_for_entry
+                            | (response_entry[e] && valid_q[e] && !retried_q[e] && !dbid_seen_q[e]
+                               && !comp_seen_q[e]);
+    end
+  end
+
+  assign dbid_valid = (response_opcode[OP_DBID] && dbid_for_entry)
+                      || (response_opcode[OP_COMP_DBID] && comp_dbid_for_entry);
   assign dbid_index = index;
 
   // Completion report, lowest finished entry first
   // Two entries of one stream can finish in one cycle, so finished entries
-  // are reported one a cycle and freed at their report.
-  assign finished = valid_q & comp_seen_q & data_sent_q;
-  assign report = finished & (~finished + 16'd1);
+  // are reported one a cycle and freed at their report. A free entry never
+  // has comp_seen_q set, so valid_q is not needed here.
+  assign finished = comp_seen_q & data_sent_q;
 
   always_comb begin
-    report_slot = 5'd0;
-    for (int s = 0; s < 8; s++) begin
-      report_stream[s] = 1'b0;
-    end
     for (int e = 0; e < 16; e++) begin
-      report_slot = report_slot | (slot_q[e] & {5{report[e]}});
-      report_stream[stream_q[e]] = report_stream[stream_q[e]] | report[e];
+      finished_below[e] = |(finished & ((16'd1 << e) - 16'd1));
+      report[e] = finished[e] & ~finished_below[e];
     end
+  end
+
+  // Stream and slot of the lowest finished entry, as a tree of selects in
+  // parallel with the priority. The stream is decoded ahead of the tree and
+  // is zero for an entry that has not finished, so the tree gives the done
+  // enables directly.
+  always_comb begin
+    for (int e = 0; e < 16; e++) begin
+      for (int s = 0; s < 8; s++) begin
+        report_leaf[e][s + 5] = finished[e] && stream_q[e] == 3'(s);
+      end
+      report_leaf[e][4:0] = slot_q[e];
+    end
+    for (int p = 0; p < 8; p++) begin
+      report_pair[p] = finished[2 * p] ? report_leaf[2 * p] : report_leaf[2 * p + 1];
+    end
+    for (int q = 0; q < 4; q++) begin
+      report_quad[q] = (|finished[4 * q +: 2]) ? report_pair[2 * q] : report_pair[2 * q + 1];
+    end
+    for (int o = 0; o < 2; o++) begin
+      report_octet[o] = (|finished[8 * o +: 4]) ? report_quad[2 * o] : report_quad[2 * o + 1];
+    end
+    report_field = (|finished[7:0]) ? report_octet[0] : report_octet[1];
+    report_slot = report_field[4:0];
+    report_stream = report_field[12:5];
   end
 
   always_ff @(posedge clk_sched) begin
@@ -195,37 +271,53 @@ module iocb_tracker (
   end
 
   // Entry flags
+  // An entry takes the flags of a new one when it is freed and keeps them
+  // while free, so the pick's late select only sets valid_q. Flags of a free
+  // entry are not used, and an entry that waits for a resend is never freed.
+  // free_q is a copy that takes the field enables off valid_q.
+  always_comb begin
+    for (int e = 0; e < 16; e++) begin
+      valid_next[e] = valid_q[e] ? !report[e] : alloc_entry[e];
+    end
+  end
+
   always_ff @(posedge clk_sched) begin
     if (!rst_n) begin
       valid_q <= 16'd0;
-      allow_retry_q <= 16'd0;
+      free_q <= 16'hffff;
+    end else begin
+      valid_q <= valid_next;
+      free_q <= ~valid_next;
+    end
+  end
+
+  always_ff @(posedge clk_sched) begin
+    if (!rst_n) begin
+      allow_retry_q <= 16'hffff;
       retried_q <= 16'd0;
       dbid_seen_q <= 16'd0;
       comp_seen_q <= 16'd0;
       data_sent_q <= 16'd0;
     end else begin
       for (int e = 0; e < 16; e++) begin
-        if (alloc_entry[e]) begin
-          valid_q[e] <= 1'b1;
+        if (!valid_q[e] || report[e]) begin
           allow_retry_q[e] <= 1'b1;
           retried_q[e] <= 1'b0;
           dbid_seen_q[e] <= 1'b0;
           comp_seen_q[e] <= 1'b0;
           data_sent_q[e] <= 1'b0;
-        end else if (report[e]) begin
-          valid_q[e] <= 1'b0;
         end else begin
-          if (take_retry && index == 4'(e)) begin
+          if (take_retry[e]) begin
             retried_q[e] <= 1'b1;
           end
-          if (resend_taken && resend_index_q == 4'(e)) begin
+          if (resend_taken && resend_entry_q[e]) begin
             retried_q[e] <= 1'b0;
             allow_retry_q[e] <= 1'b0;
           end
-          if ((take_dbid || take_comp_dbid) && index == 4'(e)) begin
+          if (take_dbid[e]) begin
             dbid_seen_q[e] <= 1'b1;
           end
-          if ((take_comp || take_comp_dbid) && index == 4'(e)) begin
+          if (take_comp[e]) begin
             comp_seen_q[e] <= 1'b1;
           end
           if (data_done && data_index == 4'(e)) begin
@@ -236,10 +328,10 @@ module iocb_tracker (
     end
   end
 
-  // Entry fields
+  // Entry fields, loaded while free
   always_ff @(posedge clk_sched) begin
     for (int e = 0; e < 16; e++) begin
-      if (alloc_entry[e]) begin
+      if (free_q[e]) begin
         addr_q[e] <= alloc_addr;
         stream_q[e] <= alloc_stream;
         slot_q[e] <= alloc_slot;
@@ -247,11 +339,11 @@ module iocb_tracker (
         urgent_q[e] <= alloc_urgent;
         home_q[e] <= alloc_home;
       end
-      if (dbid_valid && index == 4'(e)) begin
+      if (load_dbid[e]) begin
         dbid_q[e] <= dbid;
         target_q[e] <= source;
       end
-      if (take_retry && index == 4'(e)) begin
+      if (take_retry[e]) begin
         retry_source_q[e] <= source;
         retry_type_q[e] <= pcrd_type;
       end
@@ -269,43 +361,96 @@ module iocb_tracker (
   assign entry_target = target_q;
   assign busy = |valid_q;
 
+  // Free entry in the next cycle when this cycle allocates none
+  assign any_free_next = !(&valid_q) || (|finished);
+
   // Protocol credits per home node and PCrdType
+  // A grant waits a cycle in credit_add_q and a resend in take_q before they
+  // reach their counter, which keeps the home match and the pick out of the
+  // counter logic, so a count is read as the counter's next value, which is
+  // nonzero unless the counter is at 1 on a step down, at 31 on a step up or
+  // at 0 otherwise.
+  // take_home_q and take_type_q name the resend's counter.
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
-      credit_q <= '0;
+      credit_add_q <= '0;
+      take_q <= 1'b0;
     end else begin
+      take_q <= resend_taken;
       for (int t = 0; t < 16; t++) begin
-        credit_q[0][t] <= credit_q[0][t]
-                          + {4'd0, grant_home0 && pcrd_type == 4'(t)}
-                          - {4'd0, resend_taken && !resend_home_q && resend_type_q == 4'(t)};
-        credit_q[1][t] <= credit_q[1][t]
-                          + {4'd0, grant_home1 && pcrd_type == 4'(t)}
-                          - {4'd0, resend_taken && resend_home_q && resend_type_q == 4'(t)};
+        credit_add_q[0][t] <= grant_home0 && pcrd_type == 4'(t);
+        credit_add_q[1][t] <= grant_home1 && pcrd_type == 4'(t);
       end
     end
   end
 
+  always_ff @(posedge clk_core) begin
+    take_home_q <= resend_home_q;
+    take_type_q <= resend_type_q;
+  end
+
+  // A counter steps by one, so a bit flips when the bits below it are all
+  // ones on a step up or all zeros on a step down.
   always_comb begin
+    for (int b = 0; b < 5; b++) begin
+      credit_below[b] = 5'((6'd1 << b) - 6'd1);
+    end
     for (int h = 0; h < 2; h++) begin
       for (int t = 0; t < 16; t++) begin
-        credit_nonzero[h][t] = (credit_q[h][t] != 5'd0);
+        credit_take[h][t] = take_q && (take_home_q == (h == 1)) && take_type_q == 4'(t);
+        for (int b = 0; b < 5; b++) begin
+          credit_flip[h][t][b] = credit_take[h][t]
+                                 ? (!credit_add_q[h][t] && !(|(credit_q[h][t] & credit_below[b])))
+                                 : (credit_add_q[h][t] && (&(credit_q[h][t] | ~credit_below[b])));
+        end
+        credit_next[h][t] = credit_q[h][t] ^ credit_flip[h][t];
+        if (credit_take[h][t] && !credit_add_q[h][t]) begin
+          credit_nonzero[h][t] = (credit_q[h][t] != 5'd1);
+        end else if (credit_add_q[h][t] && !credit_take[h][t]) begin
+          credit_nonzero[h][t] = (credit_q[h][t] != 5'd31);
+        end else begin
+          credit_nonzero[h][t] = (credit_q[h][t] != 5'd0);
+        end
       end
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      credit_q <= '0;
+    end else begin
+      credit_q <= credit_next;
     end
   end
 
   // Resend candidates
   // A parked entry matches a counter through its stored SrcID, with HN0 first
-  // when both home registers hold the same ID, as for the grants.
+  // when both home registers hold the same ID, as for the grants. The count
+  // is looked up for either home and the SrcID compare, which starts at the
+  // home registers, selects it last.
   always_comb begin
     for (int e = 0; e < 16; e++) begin
-      resend_ready[e] = retried_q[e] && (
-        ((retry_source_q[e] == cfg_hn0) && credit_nonzero[0][retry_type_q[e]])
-        || ((retry_source_q[e] == cfg_hn1) && (retry_source_q[e] != cfg_hn0)
-            && credit_nonzero[1][retry_type_q[e]]));
+      for (int h = 0; h < 2; h++) begin
+        home_ready[h][e] = credit_nonzero[h][retry_type_q[e]];
+      end
+      source_hn0[e] = (retry_source_q[e] == cfg_hn0);
+      source_hn1[e] = (retry_source_q[e] == cfg_hn1);
+      resend_ready[e] = retried_q[e] && (source_hn0[e] ? home_ready[0][e] : (source_hn1[e] && home_ready[1][e]));
     end
   end
 
-  assign resend_pick = resend_ready_q & (~resend_ready_q + 16'd1);
+  always_comb begin
+    resend_pick_index = 4'd0;
+    resend_pick_home = 1'b0;
+    resend_pick_type = 4'd0;
+    for (int e = 0; e < 16; e++) begin
+      resend_below[e] = |(resend_ready_q & ((16'd1 << e) - 16'd1));
+      resend_pick[e] = resend_ready_q[e] & ~resend_below[e];
+      resend_pick_index = resend_pick_index | (4'(e) & {4{resend_pick[e]}});
+      resend_pick_home = resend_pick_home | (resend_pick[e] & !source_hn0[e]);
+      resend_pick_type = resend_pick_type | (retry_type_q[e] & {4{resend_pick[e]}});
+    end
+  end
 
   // The candidates are registered to keep the counter lookup and the choice
   // in separate cycles. The settle state lets them see the counter that the
@@ -334,20 +479,20 @@ module iocb_tracker (
     end
   end
 
+  // The resend entry is also kept one-hot, which spares the request fields
+  // a decode of its index.
   always_ff @(posedge clk_sched) begin
-    if (resend_state_q == RESEND_IDLE) begin
-      for (int e = 15; e >= 0; e--) begin
-        if (resend_pick[e]) begin
-          resend_index_q <= 4'(e);
-          resend_home_q <= (retry_source_q[e] != cfg_hn0);
-          resend_type_q <= retry_type_q[e];
-        end
-      end
+    if (resend_state_q == RESEND_IDLE && resend_ready_q != 16'd0) begin
+      resend_index_q <= resend_pick_index;
+      resend_entry_q <= resend_pick;
+      resend_home_q <= resend_pick_home;
+      resend_type_q <= resend_pick_type;
     end
   end
 
   assign resend_valid = (resend_state_q == RESEND_SEND);
   assign resend_index = resend_index_q;
+  assign resend_entry = resend_entry_q;
   assign resend_type = resend_type_q;
 
   // Sticky status
@@ -363,7 +508,7 @@ module iocb_tracker (
       if (response_valid && resp_err != 2'd0) begin
         resp_err_q <= 1'b1;
       end
-      if (grant && !grant_home0 && !grant_home1) begin
+      if (grant_other) begin
         grant_unknown_q <= 1'b1;
       end
     end
@@ -386,10 +531,16 @@ module iocb_tracker (
 
   assert property (@(posedge clk_sched) disable iff (!rst_n)
     resend_taken |-> (resend_valid && retried_q[resend_index_q]
-                      && credit_q[resend_home_q][resend_type_q] != 5'd0
+                      && 5'(credit_q[resend_home_q][resend_type_q]
+                            + {4'd0, credit_add_q[resend_home_q][resend_type_q]}
+                            - {4'd0, credit_take[resend_home_q][resend_type_q]}) != 5'd0
                       && retry_type_q[resend_index_q] == resend_type_q
                       && retry_source_q[resend_index_q] == (resend_home_q ? cfg_hn1 : cfg_hn0)))
     else $error("tracker: resend of entry %0d without a matching credit", resend_index_q);
+
+  assert property (@(posedge clk_sched) disable iff (!rst_n)
+    resend_valid |-> (resend_entry_q == (16'd1 << resend_index_q)))
+    else $error("tracker: resend entry %0d not held one-hot", resend_index_q);
 
   assert property (@(posedge clk_sched) disable iff (!rst_n)
     data_send |-> (valid_q[data_index] && dbid_seen_q[data_index]))
@@ -398,7 +549,7 @@ module iocb_tracker (
   for (genvar h = 0; h < 2; h++) begin : g_credit_check
     for (genvar t = 0; t < 16; t++) begin : g_type
       assert property (@(posedge clk_core) disable iff (!rst_n)
-        credit_q[h][t] <= 5'd16)
+        5'(credit_q[h][t] + {4'd0, credit_add_q[h][t]} - {4'd0, credit_take[h][t]}) <= 5'd16)
         else $error("tracker: more credits of home %0d type %0d than entries", h, t);
     end
   end
