@@ -15,6 +15,7 @@ SRAM pin access trial      route      n/a     n/a   n/a      0         0    n/a 
 port, first placement      placed     +44     0     +18 SS   n/a       n/a  4,446      ``iocb_port_first_route.rst``
 top, first placement       placed     -68.5   -595  +35 SS   n/a       n/a  5,650      ``top_first_placement.rst``
 port, first route          final      +31.5   0     +7.2     0         0    4,531      ``iocb_port_first_route.rst``
+port, third sign-off run   signed     +31.5   0     +7.2     0         0    4,531      ``iocb_port_first_route.rst``
 =========================  =========  ======  ====  =======  ========  ===  =========  ==============================
 
 ``signoff.csv`` holds the figures of the last recorded sign-off run of each

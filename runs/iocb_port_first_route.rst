@@ -132,3 +132,20 @@ figures in ``runs/signoff.csv`` were written and not yet compared, and the
 record check will judge them on the next run. Flat timing with the top, the
 trunk latency to the regional gate and the skew across partitions were not
 run, and the top has not yet read the new views.
+
+Third run: signed off
+---------------------
+
+The bench was changed so that every reset falls with an edge shortly after
+time 0, before any clock edge, which clears the reset synchronizers before an
+assertion is live. The top's commit engine and line store RTL changed too
+(shorter paths, same cycle behaviour), and the partition's layout did not. The
+third whole run of the partition, on the same routed database and GDS, gave::
+
+   PASS  gatesim      24 of 24 items passed, 522 s
+   PASS  mutants      2 of 2 items passed, 448 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS iocb_port: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+Every check's line is in ``runs/reports/iocb_port_signoff.txt``. Setup slack
+is +31.5 ps at SS and hold +7.2 ps at FF, unchanged from the second run.
