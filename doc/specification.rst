@@ -358,4 +358,11 @@ over the SRAM row, where each active SRAM is taken at 3 mW.
 Size record
 -----------
 
-Filled in from the first synthesis.
+The first synthesis at the slow corner (``runs/first_synthesis.rst``) gave
+21,654 cells and 7,031 registers for the partition with 32 lines, and 27,605
+cells and 6,052 registers for the top with the partition as a black box. Each
+line removed would take about 200 cells and 55 registers from a partition,
+which is already below the 26,000 cells planned, so ``LINES`` stays at 32, the
+largest value allowed. The routed partition holds 25,257 cells in a core of
+81.4 x 94.5 um at 59%, and the die that follows is 727.3 x 156.6 um
+(``doc/floorplan.rst``).

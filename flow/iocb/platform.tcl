@@ -13,6 +13,7 @@ set platform [setting PLATFORM_DIR $::env(FLOW_HOME)/platforms/asap7]
 set build [setting IOCB_BUILD $repo/build/iocb]
 set views [setting IOCB_PORT_VIEWS $repo/build/iocb_port/views]
 set partition_lef [setting IOCB_PORT_LEF $views/iocb_port.lef]
+set partition_gds [setting IOCB_PORT_GDS $repo/build/iocb_port/11_final.gds]
 set partition_lib [setting IOCB_PORT_LIB [lindex [glob -nocomplain $views/iocb_port*slow*.lib $views/iocb_port*ss*.lib] 0]]
 set netlist [setting IOCB_NETLIST $build/synth/synth.v]
 set sdc [setting IOCB_SDC $repo/constraints/iocb.func.sdc]
@@ -21,16 +22,43 @@ file mkdir $build
 
 set_thread_count [setting THREADS $thread_count]
 
-# Slow corner: SS, 0.63 V, 100 C
-foreach vt {RVT LVT SLVT} {
-  foreach group {AO INVBUF OA SIMPLE} {
-    read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib.gz]
+# Cell libraries of one process corner, every threshold
+proc cell_libraries {process} {
+  set files {}
+  foreach vt {RVT LVT SLVT} {
+    foreach {group date} {SEQ 220123 INVBUF 220122 SIMPLE 211120 AO 211120 OA 211120} {
+      set file $::platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${process}_nldm_$date.lib
+      if {![file exists $file]} {
+        append file .gz
+      }
+      lappend files $file
+    }
   }
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+  return $files
 }
-read_liberty $platform/lib/NLDM/$sram_cell.lib
-if {$partition_lib ne ""} {
-  read_liberty $partition_lib
+
+# Corners
+# Up to placement the stages see the slow corner alone (SS, 0.63 V, 100 C).
+# From the clock tree on a stage sets corners before it sources this file,
+# and repairs and reports then see the fast corner (FF) too. The SRAM has a
+# typical view only, which stands in at both.
+if {[info exists corners]} {
+  define_corners slow fast
+  foreach corner {slow fast} process {SS FF} view {ss ff} {
+    foreach file [cell_libraries $process] {
+      read_liberty -corner $corner $file
+    }
+    read_liberty -corner $corner $platform/lib/NLDM/$sram_cell.lib
+    read_liberty -corner $corner $views/iocb_port_$view.lib
+  }
+} else {
+  foreach file [cell_libraries SS] {
+    read_liberty $file
+  }
+  read_liberty $platform/lib/NLDM/$sram_cell.lib
+  if {$partition_lib ne ""} {
+    read_liberty $partition_lib
+  }
 }
 set_dont_use $dont_use
 
@@ -47,9 +75,56 @@ proc load_stage {name} {
   read_db $::build/$name.odb
   read_sdc $::sdc
   set_wire_values
+  if {[info exists ::clock_tree_built]} {
+    set_propagated_clock [all_clocks]
+    set_wire_rc -clock -layer $::clock_wire_layer
+  }
+  stream_input_hold
 }
 
 proc save_stage {name} {
   write_db $::build/$name.odb
   write_def $::build/$name.def
+}
+
+# Slack, clocks and limits of a stage, at each corner
+proc report_stage {name} {
+  set reports $::build/reports
+  file mkdir $reports
+  set report [open $reports/$name.txt w]
+  with_output_to_variable text {
+    report_wns
+    report_tns
+    report_worst_slack -max
+    report_worst_slack -min
+  }
+  puts $report $text
+  foreach scene [sta::scenes] {
+    set corner [$scene name]
+    puts $report "corner $corner"
+    with_output_to_variable text {
+      report_checks -path_delay max -scenes $corner -group_path_count 3 -format end
+      report_checks -path_delay min -scenes $corner -group_path_count 3 -format end
+      report_clock_latency -scenes $corner
+    }
+    puts $report $text
+  }
+  with_output_to_variable text {
+    report_checks -path_delay max -fields {fanout capacitance slew}
+    report_checks -path_delay min
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
+    report_design_area
+  }
+  puts $report $text
+  close $report
+}
+
+# Stream inputs into the partitions
+# A partition's clk_strm latency (116 ps at SS) lies inside its view's hold
+# arcs, while the stream ports' budgets count from the partition's pin, so
+# hold from a stream input to a partition pin reads about 100 ps short at the
+# top and holds flat. Repair would spend some 9,000 buffers on it, so these
+# paths are left to the flat timing script.
+proc stream_input_hold {} {
+  set_false_path -hold -from [get_ports strm*_*] -to [get_pins u_port*/strm_* -filter "direction == input"]
 }

@@ -5,7 +5,7 @@ set design iocb
 set partition_cell iocb_port
 set sram_cell fakeram7_64x256
 set site asap7sc7p5t
-set thread_count 4
+set thread_count 6
 
 # Cells kept out of repair: the kit's weakest sizes and the delay cells,
 # scan and clock gate cells, and DFFHQx4, which has no scan twin
@@ -55,6 +55,61 @@ set supply_volts 0.63
 set sram_mw 3.0
 set partition_power_report $repo/build/iocb_port/reports/power.txt
 
+# Scan
+# Chains 32 to 38 shift on clk_core and 39 on pclk. A chain never ends on a
+# synchronizer's first stage.
+set scan_chains {clk_core:32 clk_core:33 clk_core:34 clk_core:35 clk_core:36 clk_core:37 clk_core:38 pclk:39}
+set scan_sync_first_stage *stage1_q*
+set scan_enable_fanout 24
+set scan_buffer BUFx4_ASAP7_75t_R
+
 # Placement
+# The band centre gates start this far east of the clk_core pin (um).
+set root_clearance 3.0
 set port_buffer BUFx2_ASAP7_75t_R
 set place_density 0.60
+
+# Clock trunk
+# The trunk's buffers stand in the strip between the partitions and the
+# SRAMs, and its nets keep to M6 and M7 at double width and spacing.
+set line_store_gate u_gate_ctrl.u_gate_store.u_icg
+set scheduler_gate u_gate_ctrl.u_gate_sched.u_icg
+set trunk_root_buffer BUFx24_ASAP7_75t_L
+set trunk_buffer BUFx16f_ASAP7_75t_L
+set tap_buffer BUFx12f_ASAP7_75t_L
+set trunk_layers M6-M7
+set stream_clock_buffer BUFx4_ASAP7_75t_L
+
+# Region trees and balance
+# Clock wires are estimated as M6, since the trunk and the upper levels of
+# the region trees run on M6 and M7.
+# A partition's clk_core leaves come 217 ps after its pin at SS (the
+# partition's own sign-off), so the top's leaves aim at the mean arrival at
+# the partitions' pins plus that. A top gate stays 20 ps inside its 200 ps
+# from the root, and the rest of its region's wait goes behind it. The SRAM
+# clocks lead their region's leaves by 60 ps, which covers the SRAM's 50 ps
+# of hold.
+set clock_wire_layer M6
+set cts_buffers {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+set cts_root_buffer BUFx12_ASAP7_75t_L
+set cts_max_skew 30
+set cts_max_slew 60
+set partition_clock_latency 217
+set gate_latency_limit 180
+set delay_buffer BUFx4_ASAP7_75t_L
+set sram_clock_lead 60
+set sram_clock_buffer BUFx4_ASAP7_75t_L
+set hold_margin 10
+
+# Routing
+# The top routes signals on M2 to M7 and over the partitions on M6 and M7
+# only. The partition's quarter of each layer held back left 27,000 tracks
+# over capacity in the SRAM band, and 15% still 16,000, while 5% leaves
+# about 190 gcell edges one track over at u_ram4's pin edge, where the
+# detailed router has the pins' own layers to spare.
+set partition_layers {M1 M2 M3 M4 M5}
+set route_layer_adjustment 0.05
+set route_time_limit 1500
+
+# Fill and GDS
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

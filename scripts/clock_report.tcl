@@ -1,0 +1,206 @@
+# clk_core across both levels, flat: trunk latency to every regional gate,
+# insertion and skew, gate coverage and the SLVT share, at the slow corner.
+# Inputs come from the environment (see tools/top.mk, target clock-report).
+
+proc input {name} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    error "clock report: $name is not set"
+  }
+  set path $::env($name)
+  if {![file exists $path]} {
+    error "clock report: $name names $path, which does not exist"
+  }
+  return $path
+}
+
+set platform $::env(PLATFORM_DIR)
+set top_netlist [input TOP_NETLIST]
+set top_spef [input TOP_SPEF]
+set partition_netlist [input PARTITION_NETLIST]
+set partition_spef [input PARTITION_SPEF]
+set sdc [input TOP_SDC]
+set table [expr {[info exists ::env(LATENCY_TABLE)] ? $::env(LATENCY_TABLE) : ""}]
+
+# Limits of the specification (ps, %)
+set gate_limit 200.0
+set insertion_limit 600.0
+set skew_limit 100.0
+set coverage_least 90.0
+set slvt_most 28.0
+
+# Slow corner, both netlists, each level's own parasitics
+foreach vt {RVT LVT SLVT} {
+  foreach {group date} {SEQ 220123 INVBUF 220122 SIMPLE 211120 AO 211120 OA 211120} {
+    read_liberty [lindex [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_$date.lib*] 0]
+  }
+}
+read_liberty $platform/lib/NLDM/fakeram7_64x256.lib
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+read_lef $platform/lef/fakeram7_64x256.lef
+read_verilog $partition_netlist
+read_verilog $top_netlist
+link_design -hier iocb
+set ::clock_tree_built 1
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+read_spef $top_spef
+set partitions {}
+for {set stream 0} {[sta::find_instance u_port$stream] ne "NULL"} {incr stream} {
+  lappend partitions u_port$stream
+}
+foreach partition $partitions {
+  read_spef -path $partition $partition_spef
+}
+
+# Registers and gates of clk_core
+# A register's clock is followed back through buffers, inverters and gates
+# to its port. Registers that pass a gate on the way are behind one.
+set block [ord::get_db_block]
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+proc trace_clock {iterm} {
+  set gated 0
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      return [list [$bterm getName] $gated]
+    }
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      return [list "" $gated]
+    }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      set gated 1
+    }
+    set input [$inst findITerm CLK]
+    if {$input eq "NULL"} {
+      set input [$inst findITerm A]
+    }
+    if {$input eq "NULL"} {
+      return [list "" $gated]
+    }
+    set net [$input getNet]
+  }
+  return [list "" $gated]
+}
+
+set registers 0
+set behind 0
+set earliest 1e9
+set latest -1e9
+set gates {}
+set cells 0
+set slvt 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[[$inst getMaster] isBlock] || [regexp {^(FILLER|TAPCELL|DECAP)} $master]} continue
+  incr cells
+  if {[string match *_ASAP7_75t_SL $master]} {
+    incr slvt
+  }
+  if {[string match ICG* $master]} {
+    lappend gates $inst
+    continue
+  }
+  if {![regexp {^(DFF|SDF)} $master]} continue
+  set clock_pin [$inst findITerm CLK]
+  lassign [trace_clock $clock_pin] port gated
+  if {$port ne "clk_core"} continue
+  incr registers
+  incr behind $gated
+  set pin [sta::db_to_sta_pin $clock_pin]
+  set early [get_property $pin arrival_min_rise]
+  set late [get_property $pin arrival_max_rise]
+  set earliest [expr {min($earliest, $early)}]
+  set latest [expr {max($latest, $late)}]
+}
+if {$registers == 0} {
+  error "clock report: no register on clk_core"
+}
+
+# Trunk latency to every regional gate
+set rows {}
+set failed 0
+foreach gate [lsort -dictionary -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $gates] {
+  set latency [get_property [sta::db_to_sta_pin [$gate findITerm CLK]] arrival_max_rise]
+  set verdict [expr {$latency <= $gate_limit ? "met" : "missed"}]
+  if {$verdict eq "missed"} {
+    set failed 1
+  }
+  lappend rows [list [$gate getName] $latency $verdict]
+  puts [format "gate %-40s %6.1f ps  %s" [$gate getName] $latency $verdict]
+}
+if {[llength $rows] != 10} {
+  puts "clock report: [llength $rows] regional gates found, the specification has 10"
+  set failed 1
+}
+
+set skew [expr {$latest - $earliest}]
+set coverage [expr {100.0 * $behind / $registers}]
+set slvt_share [expr {100.0 * $slvt / $cells}]
+set figures [list \
+  [list "insertion (ps)" $latest $insertion_limit [expr {$latest <= $insertion_limit}]] \
+  [list "skew (ps)" $skew $skew_limit [expr {$skew <= $skew_limit}]] \
+  [list "registers behind a gate (%)" $coverage $coverage_least [expr {$coverage >= $coverage_least}]] \
+  [list "SLVT cells (%)" $slvt_share $slvt_most [expr {$slvt_share <= $slvt_most}]]]
+puts [format "clk_core registers %d, behind a gate %d; cells %d, SLVT %d" $registers $behind $cells $slvt]
+foreach figure $figures {
+  lassign $figure name value limit met
+  puts [format "%-30s %8.1f  limit %6.1f  %s" $name $value $limit [expr {$met ? "met" : "missed"}]]
+  if {!$met} {
+    set failed 1
+  }
+}
+
+# Hand-off table
+if {$table ne ""} {
+  set file [open $table w]
+  puts $file "Trunk latency"
+  puts $file "============="
+  puts $file ""
+  puts $file "This page is written by ``scripts/clock_report.tcl`` (``make -f flow/iocb.mk"
+  puts $file "-f tools/top.mk clock-report``) from the routed netlists and extracted"
+  puts $file "parasitics of the top and the partition, timed flat at the slow corner (SS,"
+  puts $file "0.63 V, 100 C) with 5% derates. Latency is the late arrival of the rising"
+  puts $file "edge at the gate's clock pin, counted from the ``clk_core`` pin of the die."
+  puts $file "Each gate must be at most [format %.0f $gate_limit] ps from the root."
+  puts $file ""
+  set rule "[string repeat = 40]  [string repeat = 12]  [string repeat = 8]"
+  puts $file $rule
+  puts $file [format "%-40s  %-12s  %-8s" "regional gate" "latency (ps)" "limit"]
+  puts $file $rule
+  foreach row $rows {
+    lassign $row name latency verdict
+    puts $file [format "%-40s  %12.1f  %-8s" "``$name``" $latency $verdict]
+  }
+  puts $file $rule
+  puts $file ""
+  puts $file "The same run measures ``clk_core`` across both levels:"
+  puts $file ""
+  set rule "[string repeat = 30]  [string repeat = 8]  [string repeat = 8]"
+  puts $file $rule
+  puts $file [format "%-30s  %-8s  %-8s" "figure" "value" "limit"]
+  puts $file $rule
+  foreach figure $figures {
+    lassign $figure name value limit met
+    puts $file [format "%-30s  %8.1f  %8.1f" $name $value $limit]
+  }
+  puts $file $rule
+  close $file
+}
+
+if {$failed} {
+  puts "clock report: FAIL"
+  exit 1
+}
+puts "clock report: PASS"
