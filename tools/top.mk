@@ -2,8 +2,9 @@
 
 GATESYN := gatesyn
 LAYPNR := laypnr -threads $(THREADS) -no_init -no_splash -exit
+IOCB_PORT_GDS ?= build/iocb_port/11_final.gds
 TOP_STAGES := 1_floorplan 2_macro_place 3_pin_place 4_tapcell 5_power_grid \
-  6_global_place 7_detail_place
+  6_global_place 7_detail_place 9_clock_tree 10_global_route 11_route 12_final
 
 # Synthesis with the partition as a black box
 # Its slow view gives the partition's pin timing when it exists; CI
@@ -28,10 +29,27 @@ $(eval $(call top_stage,4_tapcell,$(RESULTS_DIR)/3_pin_place.odb))
 $(eval $(call top_stage,5_power_grid,$(RESULTS_DIR)/4_tapcell.odb))
 $(eval $(call top_stage,6_global_place,$(RESULTS_DIR)/5_power_grid.odb))
 $(eval $(call top_stage,7_detail_place,$(RESULTS_DIR)/6_global_place.odb))
+$(eval $(call top_stage,9_clock_tree,$(RESULTS_DIR)/7_detail_place.odb))
+$(eval $(call top_stage,10_global_route,$(RESULTS_DIR)/9_clock_tree.odb))
+$(eval $(call top_stage,11_route,$(RESULTS_DIR)/10_global_route.odb))
+$(eval $(call top_stage,12_final,$(RESULTS_DIR)/11_route.odb $(IOCB_PORT_GDS)))
 
-.PHONY: synth layout timing
+.PHONY: synth layout timing clock route
 synth: $(NETLIST)
 layout: $(RESULTS_DIR)/7_detail_place.odb
+clock: $(RESULTS_DIR)/9_clock_tree.odb
+route: $(RESULTS_DIR)/12_final.odb
 
 timing: $(RESULTS_DIR)/7_detail_place.odb
 	$(LAYPNR) -log $(RESULTS_DIR)/logs/8_report.log flow/iocb/8_report.tcl
+
+# clk_core across both levels, flat, from each level's routed netlist and
+# parasitics; writes the trunk latency table
+PARTITION_SIGNOFF ?= build/signoff/iocb_port
+.PHONY: clock-report
+clock-report: $(RESULTS_DIR)/12_final.odb
+	TOP_NETLIST=$(RESULTS_DIR)/12_final.v TOP_SPEF=$(RESULTS_DIR)/12_final.spef \
+	  PARTITION_NETLIST=$(PARTITION_SIGNOFF)/layout/final.v \
+	  PARTITION_SPEF=$(PARTITION_SIGNOFF)/parasitics/SS.spef \
+	  TOP_SDC=$(SDC_FUNC) LATENCY_TABLE=doc/trunk_latency.rst \
+	  $(LAYPNR) -log $(RESULTS_DIR)/logs/clock_report.log scripts/clock_report.tcl
