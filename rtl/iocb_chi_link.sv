@@ -125,7 +125,8 @@ module iocb_chi_link (
       request_credits_q <= request_credits_next;
       data_credits_q <= data_credits_next;
       request_credit_q <= tx_run_next
-                          && (request_send ? (request_credits_kept != 4'd1) : (request_credits_kept != 4'd0));
+                          && (request_send ? (request_credits_kept != 4'd1)
+                                           : (request_credits_kept != 4'd0));
       data_credit_pair_q <= tx_run_next && (data_credits_next[3:1] != 3'd0);
     end
   end

@@ -192,16 +192,12 @@ module iocb_commit_sched (
   end
 
   // Slack before the copy
-  // The slack is deadline - now - 1 here and deadline - now in stage A, since
-  // now steps by one a cycle and the gate, open while a line is offered or an
-  // entry is in use, gives a valid candidate its stage A in the next cycle.
-  // The upper half is copied for both carries out of the lower half and
-  // chosen in stage A, which keeps the carry chain short. The deadline select
-  // has its own copies of last_winner_q, loaded for stage B only and held
-  // inverted for the flops' inverted output, so the adders do not wait for
-  // the wide fan-out of the other selects. now_q is a copy of now, which
-  // starts at zero with the reset and steps with it, and keeps the adders'
-  // load off the time counter.
+  // The slack is formed here as deadline - now - 1, which is deadline - now
+  // in the stage A that follows, because now steps by one a cycle and the
+  // gate keeps the scheduler clock running for a valid candidate. The upper
+  // half is formed for both carries out of the lower half and chosen in
+  // stage A. now_q is a copy of the time counter, reset with it, that keeps
+  // the adders' load off the counter.
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
       now_q <= 14'd0;
@@ -210,6 +206,9 @@ module iocb_commit_sched (
     end
   end
 
+  // The deadline select has its own copies of last_winner_q, loaded for
+  // stage B only and kept inverted, so the adders do not wait for the wide
+  // fan-out of the other selects.
   always_comb begin
     for (int s = 0; s < 8; s++) begin
       candidate_deadline[s] = (next_deadline[s] & {14{!deadline_next_n_q[s]}})
@@ -258,7 +257,8 @@ module iocb_commit_sched (
   always_comb begin
     for (int s = 0; s < 8; s++) begin
       overdue[s] = slack_carry_q[s] ? slack_high_carry_q[s][6] : slack_high_q[s][6];
-      in_window_plain[s] = split_sum({slack_high_q[s], slack_low_q[s]}, ~{1'b0, cfg_window[s]}, 1'b0)[13];
+      in_window_plain[s] = split_sum({slack_high_q[s], slack_low_q[s]}, ~{1'b0, cfg_window[s]},
+                                     1'b0)[13];
       in_window_carry[s] = split_sum({slack_high_carry_q[s], slack_low_q[s]}, ~{1'b0, cfg_window[s]},
                                      1'b0)[13];
       in_window[s] = slack_carry_q[s] ? in_window_carry[s] : in_window_plain[s];
@@ -367,8 +367,9 @@ module iocb_commit_sched (
   // pick_open_q marks a stage B with a free entry, and pick_now_q one that
   // also has an eligible stream. Both are set at the end of stage A, which
   // allocates no entry, so the wide fan-out of the pick starts at a flop.
-  // pick_select_q is a copy of pick_now_q for the request field selects. The
-  // conflicts come last, so everything else is formed in pick_ready first.
+  // pick_select_q is a copy of pick_now_q for the request field selects, and
+  // stage_a_q one of !stage_b_q that keeps these flags off the stage A
+  // enables. The conflicts come last, so the rest is formed in pick_ready.
   assign pick_ready = candidate_valid_q & ~last_winner_q & {8{stage_a_q && any_free_next}};
   assign fire = pick_now_q && request_credit;
 

@@ -118,6 +118,9 @@ module iocb_tracker (
 
   // Completion
   logic [15:0]          finished;
+  logic [15:0]          finished_next;
+  logic [15:0]          finished_q;
+  logic [15:0]          report_finished_q;
   logic [15:0]          finished_below;
   logic [15:0]          report;
   logic [7:0]           report_stream;
@@ -218,9 +221,28 @@ module iocb_tracker (
 
   // Completion report, lowest finished entry first
   // Two entries of one stream can finish in one cycle, so finished entries
-  // are reported one a cycle and freed at their report. A free entry never
-  // has comp_seen_q set, so valid_q is not needed here.
-  assign finished = comp_seen_q & data_sent_q;
+  // are reported one a cycle and freed at their report. finished_q holds
+  // comp_seen_q & data_sent_q, formed from their next values, and
+  // report_finished_q is a copy of it for the done tree, which keeps the tree
+  // apart from the priority and its fan-out.
+  always_comb begin
+    for (int e = 0; e < 16; e++) begin
+      finished_next[e] = valid_q[e] && !report[e] && (comp_seen_q[e] || take_comp[e])
+                         && (data_sent_q[e] || (data_done && data_index == 4'(e)));
+    end
+  end
+
+  always_ff @(posedge clk_sched) begin
+    if (!rst_n) begin
+      finished_q <= 16'd0;
+      report_finished_q <= 16'd0;
+    end else begin
+      finished_q <= finished_next;
+      report_finished_q <= finished_next;
+    end
+  end
+
+  assign finished = finished_q;
 
   always_comb begin
     for (int e = 0; e < 16; e++) begin
@@ -236,20 +258,20 @@ module iocb_tracker (
   always_comb begin
     for (int e = 0; e < 16; e++) begin
       for (int s = 0; s < 8; s++) begin
-        report_leaf[e][s + 5] = finished[e] && stream_q[e] == 3'(s);
+        report_leaf[e][s + 5] = report_finished_q[e] && stream_q[e] == 3'(s);
       end
       report_leaf[e][4:0] = slot_q[e];
     end
     for (int p = 0; p < 8; p++) begin
-      report_pair[p] = finished[2 * p] ? report_leaf[2 * p] : report_leaf[2 * p + 1];
+      report_pair[p] = report_finished_q[2 * p] ? report_leaf[2 * p] : report_leaf[2 * p + 1];
     end
     for (int q = 0; q < 4; q++) begin
-      report_quad[q] = (|finished[4 * q +: 2]) ? report_pair[2 * q] : report_pair[2 * q + 1];
+      report_quad[q] = (|report_finished_q[4 * q +: 2]) ? report_pair[2 * q] : report_pair[2 * q + 1];
     end
     for (int o = 0; o < 2; o++) begin
-      report_octet[o] = (|finished[8 * o +: 4]) ? report_quad[2 * o] : report_quad[2 * o + 1];
+      report_octet[o] = (|report_finished_q[8 * o +: 4]) ? report_quad[2 * o] : report_quad[2 * o + 1];
     end
-    report_field = (|finished[7:0]) ? report_octet[0] : report_octet[1];
+    report_field = (|report_finished_q[7:0]) ? report_octet[0] : report_octet[1];
     report_slot = report_field[4:0];
     report_stream = report_field[12:5];
   end
@@ -435,7 +457,8 @@ module iocb_tracker (
       end
       source_hn0[e] = (retry_source_q[e] == cfg_hn0);
       source_hn1[e] = (retry_source_q[e] == cfg_hn1);
-      resend_ready[e] = retried_q[e] && (source_hn0[e] ? home_ready[0][e] : (source_hn1[e] && home_ready[1][e]));
+      resend_ready[e] = retried_q[e]
+                        && (source_hn0[e] ? home_ready[0][e] : (source_hn1[e] && home_ready[1][e]));
     end
   end
 
@@ -524,6 +547,10 @@ module iocb_tracker (
       alloc_entry[e] |-> !valid_q[e])
       else $error("tracker: entry %0d allocated while in use", e);
   end
+
+  assert property (@(posedge clk_sched) disable iff (!rst_n)
+    finished_q == (comp_seen_q & data_sent_q) && report_finished_q == finished_q)
+    else $error("tracker: finished flags differ from the entry flags");
 
   assert property (@(posedge clk_sched) disable iff (!rst_n)
     $onehot0(alloc_entry))
