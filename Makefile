@@ -14,7 +14,7 @@ PLATFORM_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
   $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef
 
 .PHONY: help rtl model port-synth port-place port-views top-synth top-place \
-  place views picture floorplan-check early equivalence check clean
+  place views picture floorplan-check early equivalence check signoff clean
 
 help:
 	@echo "rtl          lint every RTL file"
@@ -25,6 +25,7 @@ help:
 	@echo "top-place    top: synthesis with the partition as a black box, floorplan, placement"
 	@echo "place        both levels through placement"
 	@echo "early        sign-off's early checks of both levels"
+	@echo "signoff      every level to GDS, whole sign-off runs and the project's own checks"
 	@echo "check        what CI runs: sign-off of the bench, the partition flow through"
 	@echo "             global placement, its equivalence, early checks, floorplan check"
 
@@ -62,9 +63,9 @@ floorplan-check:
 	python3 scripts/check_floorplan.py flow/iocb.mk build/iocb/7_detail_place.def \
 	  build/iocb_port/views/iocb_port.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef
 
-# Layout picture of the placed top for the README (doc/layout.png is generated)
+# Layout picture of the routed top for the README (doc/layout.png is generated)
 picture:
-	$(PYTHON_EXE) scripts/layout_picture.py doc/layout.png 900 build/iocb/7_detail_place.def \
+	$(PYTHON_EXE) scripts/layout_picture.py doc/layout.png 900 build/iocb/12_final.def \
 	  $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_L_1x_220121a.lef \
 	  asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram7_64x256.lef) \
 	  build/iocb_port/views/iocb_port.lef
@@ -96,6 +97,16 @@ check:
 	signoff run signoff/iocb_port.toml --early build/iocb_port/6_scan_stitch.def --out $(CI_OUT)/early_iocb_port
 	$(TOP_MAKE) synth
 	signoff run signoff/iocb.toml --early build/iocb/synth/synth.v --out $(CI_OUT)/early_iocb
+
+# Every level from a clean checkout to GDS, then sign-off and the project's
+# own checks (clock trunk and flat clock figures, reset runs). Its failures
+# are the next work; signoff/pending lists what is open.
+signoff:
+	$(PORT_MAKE) route views
+	signoff run signoff/iocb_port.toml --out build/signoff/iocb_port
+	$(TOP_MAKE) route clock-report
+	signoff run signoff/iocb.toml --out build/signoff/iocb
+	$(MAKE) --no-print-directory random-start
 
 clean:
 	rm -rf build/iocb_port build/iocb build/signoff build/model build/equivalence

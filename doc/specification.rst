@@ -105,9 +105,12 @@ multicycle path.
 =====  ==========================================================================
 stage  work
 =====  ==========================================================================
-A      For each stream the candidate (the head copy, or the next copy when the
-       head was popped and the copy has not caught up) is compared with the 16
-       tracker addresses, and its urgency is computed. Results are registered.
+A      For each stream the candidate is compared with the 16 tracker
+       addresses and its urgency is read from two sign bits of the slack
+       (deadline minus core time), which is formed when the copies are taken.
+       The candidate is the head copy, or the next copy when the head was
+       popped and the copy has not caught up, chosen at that same time.
+       Results are registered.
 B      The winner is chosen (urgent by earliest deadline, else round-robin), the
        tracker entry is written, the request flit is formed and the pop is
        registered.

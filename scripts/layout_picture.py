@@ -51,7 +51,7 @@ def main():
     components = text[text.index("\nCOMPONENTS"):text.index("END COMPONENTS")]
     for match in re.finditer(r"^\s*- (\S+) (\S+).*?\( (-?\d+) (-?\d+) \) (\w+)", components, re.M):
         master, x, y, orient = match.group(2), match.group(3), match.group(4), match.group(5)
-        if master not in sizes:
+        if master not in sizes or master.startswith(("FILLER", "DECAP", "TAPCELL")):
             continue
         w, h, block = sizes[master]
         if orient in ("W", "E", "FW", "FE"):
