@@ -13,9 +13,10 @@ port, first synthesis      synthesis  -16     n/a   n/a      n/a       n/a  3,67
 top, first synthesis       synthesis  -67     n/a   n/a      n/a       n/a  3,955      ``first_synthesis.rst``
 SRAM pin access trial      route      n/a     n/a   n/a      0         0    n/a        ``sram_access_trial.rst``
 port, first placement      placed     +44     0     +18 SS   n/a       n/a  4,446      ``iocb_port_first_route.rst``
-top, first placement       placed     -68.5   -595  +35 SS   n/a       n/a  5,650      ``top_first_placement.rst``
+top, first placement       placed     -68.5   -595  +35 SS   n/a       n/a  5,650      ``iocb_first_placement.rst``
 port, first route          final      +31.5   0     +7.2     0         0    4,531      ``iocb_port_first_route.rst``
 port, third sign-off run   signed     +31.5   0     +7.2     0         0    4,531      ``iocb_port_first_route.rst``
+top, first route           final      +16.3   0     -98.4    188       102  7,061      ``iocb_first_route.rst``
 =========================  =========  ======  ====  =======  ========  ===  =========  ==============================
 
 ``signoff.csv`` holds the figures of the last recorded sign-off run of each
