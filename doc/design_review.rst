@@ -29,10 +29,10 @@ Findings
      - high
      - A line is ready, and offered, only after both row writes are
        acknowledged. The line store gate stays open while a write is pending.
-     - bench run ``slot_reuse`` (DBIDResps held, then released back to back),
+     - bench run ``slots`` (DBIDResps held, then released back to back),
        checked against the memory image; the line store assertion that no read
        targets a slot with a pending write.
-     - planned
+     - run, passes
    * - DR-2
      - From a random power-up state the enable registers come up 0 and a
        tracker entry valid. The gated regions see no edge during reset and the
@@ -42,7 +42,9 @@ Findings
        the synchronizers, the gate opening and the deepest pipeline.
      - bench reset runs; gate-level simulation from random starts in sign-off;
        the four-state simulation (no control output unknown after reset).
-     - planned
+     - run: bench and ``make random-start`` pass, gate simulation of the
+       partition passes from all four starts; the top's gate simulation did
+       not load its netlist (``signoff/pending``)
    * - DR-3
      - A stream reset alone returns the write pointer to 0 while the read
        pointer stays at 9, so the core replays stale beats and old releases
@@ -51,10 +53,10 @@ Findings
      - high
      - The FIFO clear handshake of the specification. Neither reset clears a
        pointer. Ports stay not ready until both sides run again.
-     - bench runs ``reset_strm``, ``reset_core`` and ``reset_all`` (alone,
-       mid-traffic, minimum length, each cycle of a crossing, access in the
-       first cycle after release).
-     - planned
+     - bench runs ``reset_alone`` and ``reset_sweep`` (alone, together,
+       mid-traffic, minimum length, 16 offsets across a crossing, access in
+       the first cycle after release).
+     - run, passes
    * - DR-4
      - Line A is retried and waits 40 cycles while fence F and line C
        complete. A counter loaded with 2 reaches zero and F's B goes out before
@@ -64,7 +66,7 @@ Findings
        the fence's own last line.
      - bench run ``fence_retry``; the fence order invariant of the message
        model.
-     - planned
+     - run, passes
    * - DR-5
      - The scheduler's enable register near the root and a tracker flag at
        600 ps insertion give 400 ps of skew, and a scan hop from the register
@@ -74,7 +76,7 @@ Findings
        its region. The loss is taken on the short wire to the gate's enable.
      - the project's flat skew and gate latency scripts; hold in ``shift`` at
        the fast corner in sign-off.
-     - open (clock tree not built yet)
+     - run, open: flat skew 163.8 ps and top hold -98.4 ps (``signoff/pending``)
    * - DR-6
      - The first outline missed 52% at the top, and turned SRAM pins stand
        closer than two V4 cuts may.
@@ -83,7 +85,7 @@ Findings
        first synthesis. The top's shortfall against 52% is listed as a miss.
      - the SRAM pin access trial (``runs/``) and the floorplan check at every
        floorplan.
-     - planned
+     - run: trial routes clean; top at 36.7%, listed
    * - DR-7
      - A home node that answers CompDBIDResp after 24 cycles keeps an entry 33
        to 34 cycles, so the rate falls to 2.06 to 2.13 cycles a line.
@@ -92,7 +94,7 @@ Findings
        that answers within 22 cycles. The workload's home node answers in 20.
      - bench runs ``workload`` (CompDBIDResp) and ``workload_split`` (DBIDResp
        and Comp), each printing ``commit_cycles_per_line``.
-     - planned
+     - run, 2.000 in both
    * - DR-8
      - A PCrdGrant arrives one cycle before its RetryAck, finds no waiting
        entry and is dropped. The entry waits for ever.
@@ -100,8 +102,8 @@ Findings
      - Protocol credits are counted outside the entries, per home node and
        type (see R2-4).
      - the message model (grant and RetryAck in both orders); bench run
-       ``fence_retry``.
-     - planned
+       ``credits``.
+     - run, passes
    * - DR-9
      - After a core reset alone the core copy holds defaults while APB reads
        back real values. A presetn during a handshake leaves the acknowledge
@@ -111,18 +113,18 @@ Findings
      - The whole set is copied after either reset before traffic is accepted.
        A handshake starts only after its acknowledge is seen low. PREADY is
        low while the core is in reset.
-     - bench runs ``reset_core`` and ``reset_all`` with an APB write in the
-       first cycle after release, checked by read-back and by scheduling.
-     - planned
+     - bench run ``reset_alone`` with an APB write in the first cycle after
+       release, checked by read-back and by scheduling.
+     - run, passes
    * - DR-10
      - A slot freed at read-out and again at completion: line D takes the slot
        early and line E overwrites it at the second free.
      - medium
      - A slot is freed only at its line's completion, and only once every
        older slot has completed.
-     - bench run ``slot_reuse`` (early DBIDResp, late Comp) against the memory
+     - bench run ``slots`` (early DBIDResp, late Comp) against the memory
        image; the pipeline model.
-     - planned
+     - run, passes
    * - DR-11
      - 3 mW per SRAM is about 1.9 W/mm2 over the row, which with one feed
        point per bump drops about 3.3% at the top against its 2.0% share.
@@ -130,7 +132,8 @@ Findings
      - The grid is fed along the M9 straps under the bump pads, with denser M8
        and M9 straps over the SRAM row.
      - an early drop run at the top, then sign-off's drop check at both levels.
-     - open (grid not analysed yet)
+     - partly run: partition 0.12%, top early estimate 0.8 to 2.0%, top
+       sign-off drop not run (``signoff/pending``)
    * - DR-12
      - The read path, tracker and lookahead need about 4,800 registers, and
        five hold buffers on each of 2,100 SRAM inputs would add 10,600 cells.
@@ -139,7 +142,8 @@ Findings
        early in place of hold buffers.
      - the cell count at the first synthesis (``runs/``); the hold buffer count
        at the top after the clock tree.
-     - open (clock tree not built yet)
+     - run: about 1,200 hold buffers at the top with the SRAMs 60 ps early,
+       against about 9,000 without
    * - R2-1
      - A core reset alone clears the response path, so the B owed for a write
        whose beats were all taken is never sent and the client hangs. If the
@@ -148,8 +152,9 @@ Findings
      - The stream side keeps its list of accepted writes through a core reset,
        discards their remaining beats and answers each unanswered one with
        SLVERR in order before new writes.
-     - bench run ``reset_core``.
-     - planned
+     - bench runs ``reset_alone`` and ``errors`` (core reset with full B
+       lists and a long burst under way).
+     - run, passes
    * - R2-2
      - After a stream reset the write pointer jumps from 5 to 0 ahead of the
        clear request, and the core reads entry 5, which was never written, as
@@ -158,9 +163,9 @@ Findings
      - No reset clears a pointer. Pointers are cleared only inside the clear
        handshake, while the other side ignores them, and the core runs again
        only once the synchronized write pointer reads 0.
-     - bench run ``reset_strm`` (every CHI write must match a reference line);
-       the partition's assertions on pointer movement.
-     - planned
+     - bench runs ``reset_alone`` and ``reset_sweep`` (every CHI write must
+       match a reference beat); the partition's assertions on pointers.
+     - run, passes
    * - R2-3
      - ASAP7 is a FinFET process with fins and gates in one direction. An SRAM
        turned by 90 degrees puts its devices across them, which neither
@@ -169,7 +174,7 @@ Findings
      - SRAMs are placed only unturned or mirrored, in pairs facing a shared
        pin channel. The top's utilization falls short of 52% and is listed.
      - the floorplan check (no R90 or R270 macro).
-     - planned
+     - run, passes
    * - R2-4
      - Credits pooled per PCrdType only: home node H1 grants type 0 first and
        the bridge resends a write retried by H0 without a credit there, a
@@ -178,5 +183,5 @@ Findings
      - Credits are counted per home node and PCrdType. An entry stores both
        from its RetryAck and resends only with a matching credit. The model
        and the bench use two home nodes.
-     - the message model with two home nodes; bench run ``fence_retry``.
-     - planned
+     - the message model with two home nodes; bench run ``credits``.
+     - run, passes
