@@ -147,5 +147,7 @@ third whole run of the partition, on the same routed database and GDS, gave::
    PASS  record       17 of 17 items passed, 0 s
    SIGNOFF PASS iocb_port: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
 
-Every check's line is in ``runs/reports/iocb_port_signoff.txt``. Setup slack
-is +31.5 ps at SS and hold +7.2 ps at FF, unchanged from the second run.
+A fourth whole run on the final commit engine RTL (commit 0371f86), with the
+same layout, passed again in the same way. Every check's line of that run is
+in ``runs/reports/iocb_port_signoff.txt``. Setup slack is +31.5 ps at SS and
+hold +7.2 ps at FF, unchanged from the second run.
