@@ -48,6 +48,11 @@ port-place:
 port-views: port-place
 	$(PORT_MAKE) views
 
+# Hand-off views: the partition's GDS, LEF and Liberty, the top's GDS
+views: port-views
+	$(PORT_MAKE) route
+	$(TOP_MAKE) route
+
 # Top
 top-synth: port-views
 	$(TOP_MAKE) synth

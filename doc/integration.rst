@@ -65,7 +65,11 @@ view                   state
 =====================  ========================================================
 RTL                    ``rtl/``
 constraints by mode    ``constraints/``, ``func`` and ``shift`` for each level
-GDS, LEF, Liberty      not yet built (placement only)
-netlist, SPEF          not yet built
-trunk latency table    not yet measured (clock tree not built)
+partition GDS          ``build/iocb_port/11_final.gds``, signed off
+partition LEF          ``build/iocb_port/views/iocb_port.lef``, from the routed
+                       database
+partition Liberty      ``build/iocb_port/views/iocb_port_{ss,tt,ff}.lib``, one
+                       session a corner, from an SDC without a driving cell
+top GDS, netlist, SPEF ``build/iocb/12_final.*``, routed, not signed off
+trunk latency table    ``doc/trunk_latency.rst`` (partition gates miss 200 ps)
 =====================  ========================================================
