@@ -70,6 +70,6 @@ partition LEF          ``build/iocb_port/views/iocb_port.lef``, from the routed
                        database
 partition Liberty      ``build/iocb_port/views/iocb_port_{ss,tt,ff}.lib``, one
                        session a corner, from an SDC without a driving cell
-top GDS, netlist, SPEF ``build/iocb/12_final.*``, routed, not signed off
+top layout             ``build/iocb/12_final.*``, routed, not signed off
 trunk latency table    ``doc/trunk_latency.rst`` (partition gates miss 200 ps)
 =====================  ========================================================

@@ -230,31 +230,31 @@ outstanding write and every credit at that reset.
 Request flit (117 bits)
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-=========  ============  ======================================================
-bits       field         value
-=========  ============  ======================================================
-[3:0]      QoS           15 for an urgent line, 8 otherwise
-[10:4]     TgtID         HOME.HN0 or HOME.HN1, chosen by address bit HOME.BIT
-[17:11]    SrcID         NODE.ID
-[25:18]    TxnID         tracker entry, 0 to 15
-[32:26]    ReturnNID     0
-[33]       StashNIDValid 0
-[41:34]    ReturnTxnID   0
-[47:42]    Opcode        0x19 WriteUniqueFull, 0x18 WriteUniquePtl
-[50:48]    Size          6 (64 bytes)
-[94:51]    Addr          the line address, bits [5:0] and [43:40] are 0
-[95]       NS            0
-[96]       LikelyShared  0
-[97]       AllowRetry    1, or 0 on a resend after a retry
-[99:98]    Order         0
-[103:100]  PCrdType      0, or the granted type on a resend
-[107:104]  MemAttr       0b1101 (allocate, cacheable, normal, early write ack)
-[108]      SnpAttr       1
-[113:109]  LPID          0
-[114]      Excl          0
-[115]      ExpCompAck    0
-[116]      TraceTag      0
-=========  ============  ======================================================
+=========  =============  ======================================================
+bits       field          value
+=========  =============  ======================================================
+[3:0]      QoS            15 for an urgent line, 8 otherwise
+[10:4]     TgtID          HOME.HN0 or HOME.HN1, chosen by address bit HOME.BIT
+[17:11]    SrcID          NODE.ID
+[25:18]    TxnID          tracker entry, 0 to 15
+[32:26]    ReturnNID      0
+[33]       StashNIDValid  0
+[41:34]    ReturnTxnID    0
+[47:42]    Opcode         0x19 WriteUniqueFull, 0x18 WriteUniquePtl
+[50:48]    Size           6 (64 bytes)
+[94:51]    Addr           the line address, bits [5:0] and [43:40] are 0
+[95]       NS             0
+[96]       LikelyShared   0
+[97]       AllowRetry     1, or 0 on a resend after a retry
+[99:98]    Order          0
+[103:100]  PCrdType       0, or the granted type on a resend
+[107:104]  MemAttr        0b1101 (allocate, cacheable, normal, early write ack)
+[108]      SnpAttr        1
+[113:109]  LPID           0
+[114]      Excl           0
+[115]      ExpCompAck     0
+[116]      TraceTag       0
+=========  =============  ======================================================
 
 Response flit (51 bits)
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -433,22 +433,20 @@ domain is in reset an APB read waits too.
 APB registers
 -------------
 
-========  ========  ====  ==========  =========================================
-address   name      bits  reset       description
-========  ========  ====  ==========  =========================================
-0x000     ID        31:0  0x10CB0100  read only
-0x004     NODE.ID   6:0   0x01        own node ID (SrcID)
-0x008     HOME.HN0  6:0   0x10        home node for address bit HOME.BIT = 0
-0x008     HOME.HN1  14:8  0x11        home node for address bit HOME.BIT = 1
-0x008     HOME.BIT  21:16 12          address bit that selects the home node,
-                                      6 to 39
-0x00C     FLUSH.IDLE 9:0  64          idle time before an open line closes,
-                                      core cycles, 0 turns it off
-0x010+4n  STREAMn.BUDGET 12:0 2048    deadline budget of stream n, core cycles
-0x010+4n  STREAMn.WINDOW 28:16 256    urgency window of stream n, core cycles
-0x010+4n  STREAMn.CLASS 31  0         1 real-time, 0 best-effort
-0x030     STATUS    see below  0      read only
-========  ========  ====  ==========  =========================================
+========  ==============  =========  ==========  ============================================================
+address   name            bits       reset       description
+========  ==============  =========  ==========  ============================================================
+0x000     ID              31:0       0x10CB0100  read only
+0x004     NODE.ID         6:0        0x01        own node ID (SrcID)
+0x008     HOME.HN0        6:0        0x10        home node for address bit HOME.BIT = 0
+0x008     HOME.HN1        14:8       0x11        home node for address bit HOME.BIT = 1
+0x008     HOME.BIT        21:16      12          address bit that selects the home node, 6 to 39
+0x00C     FLUSH.IDLE      9:0        64          idle core cycles before an open line closes, 0 turns it off
+0x010+4n  STREAMn.BUDGET  12:0       2048        deadline budget of stream n, core cycles
+0x010+4n  STREAMn.WINDOW  28:16      256         urgency window of stream n, core cycles
+0x010+4n  STREAMn.CLASS   31         0           1 real-time, 0 best-effort
+0x030     STATUS          see below  0           read only
+========  ==============  =========  ==========  ============================================================
 
 STATUS bits: [0] TX_RUN (transmit link runs), [1] RX_RUN (receive link runs),
 [2] RXSACTIVE (``chi_rxsactive``), [3] CFG_VALID (the core holds a copy),
@@ -468,36 +466,36 @@ below. Each output is driven straight from a flip-flop and each input is
 captured straight into a flip-flop, so the top's wires to and from a partition
 have a whole core cycle.
 
-=====================  =====  =====  ==========================================
-port                   dir    width  description
-=====================  =====  =====  ==========================================
-``clk_core``           in     1
-``clk_strm``           in     1
-``rst_core_n``         in     1      raw core reset
-``rst_strm_n``         in     1      raw stream reset
-``ram_wr_valid``       out    1      a row write is waiting
-``ram_wr_tag``         out    1      toggles with each new row write
-``ram_wr_row``         out    6      SRAM row, slot times 2 plus half
-``ram_wr_data``        out    256    row data
-``ram_wr_ack``         in     1      the row write took place this cycle
-``line_head_valid``    out    1      oldest unpicked ready line
-``line_head_addr``     out    34     line address, ``addr[39:6]``
-``line_head_mask``     out    4      present beats
-``line_head_deadline`` out    14     deadline stamp
-``line_head_slot``     out    5      ring slot
-``line_next_*``        out           the line after the head, same fields
-``line_pop``           in     1      the head was picked
-``done_valid``         in     1      a line of this stream has completed
-``done_slot``          in     5      its slot
-``cfg_valid``          in     1      the core holds a configuration copy
-``cfg_budget``         in     13     STREAMn.BUDGET
-``cfg_idle``           in     10     FLUSH.IDLE
-``cfg_now``            in     14     core time
-``scan_en``            in     1
-``test_mode``          in     1
-``scan_in``            in     4      chains 0 to 2 on ``clk_core``, 3 on ``clk_strm``
-``scan_out``           out    4
-=====================  =====  =====  ==========================================
+======================  =====  =====  ============================================
+port                    dir    width  description
+======================  =====  =====  ============================================
+``clk_core``            in     1
+``clk_strm``            in     1
+``rst_core_n``          in     1      raw core reset
+``rst_strm_n``          in     1      raw stream reset
+``ram_wr_valid``        out    1      a row write is waiting
+``ram_wr_tag``          out    1      toggles with each new row write
+``ram_wr_row``          out    6      SRAM row, slot times 2 plus half
+``ram_wr_data``         out    256    row data
+``ram_wr_ack``          in     1      the row write took place this cycle
+``line_head_valid``     out    1      oldest unpicked ready line
+``line_head_addr``      out    34     line address, ``addr[39:6]``
+``line_head_mask``      out    4      present beats
+``line_head_deadline``  out    14     deadline stamp
+``line_head_slot``      out    5      ring slot
+``line_next_*``         out           the line after the head, same fields
+``line_pop``            in     1      the head was picked
+``done_valid``          in     1      a line of this stream has completed
+``done_slot``           in     5      its slot
+``cfg_valid``           in     1      the core holds a configuration copy
+``cfg_budget``          in     13     STREAMn.BUDGET
+``cfg_idle``            in     10     FLUSH.IDLE
+``cfg_now``             in     14     core time
+``scan_en``             in     1
+``test_mode``           in     1
+``scan_in``             in     4      chains 0 to 2 on ``clk_core``, 3 on ``clk_strm``
+``scan_out``            out    4
+======================  =====  =====  ============================================
 
 Row writes. The partition holds ``ram_wr_valid``, ``ram_wr_tag``,
 ``ram_wr_row`` and ``ram_wr_data`` steady until it sees ``ram_wr_ack``. The top

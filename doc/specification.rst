@@ -212,7 +212,8 @@ port                     dir    width       description
 ``cfg_class``            in     8           core copy of the registers
 ``cfg_window``           in     8 x 13
 ``cfg_node_id``          in     7
-``cfg_hn0``, ``cfg_hn1`` in     7 each
+``cfg_hn0``              in     7
+``cfg_hn1``              in     7
 ``cfg_hn_bit``           in     6
 ``now``                  in     14          core time
 ``sched_busy``           out    1           a tracker entry is in use
@@ -315,22 +316,22 @@ synchronizers, because ASAP7 has no scan flip-flop with an asynchronous reset.
 Clock-domain crossings
 ~~~~~~~~~~~~~~~~~~~~~~
 
-==============================  ==========  ===================================
-signal                          scheme      note
-==============================  ==========  ===================================
-resets                          reset       ``iocb_reset_sync`` in each domain
-FIFO write pointer (Gray)       synchronizer S to C
-FIFO read pointer (Gray)        synchronizer C to S
-B release count (Gray)          synchronizer C to S
-clear request, C state          synchronizer one bit, and two bits that change
-                                            one at a time
-FIFO words                      qualified   read behind the synchronized
-                                            write pointer
-``cfg_valid``                   synchronizer core to stream
-copy request and acknowledge    synchronizer pclk to core and back
-configuration words             qualified   copied behind the request
-core up, STATUS bits            synchronizer core to pclk
-==============================  ==========  ===================================
+==============================  ============  =================================
+signal                          scheme        note
+==============================  ============  =================================
+resets                          reset         ``iocb_reset_sync`` in each domain
+FIFO write pointer (Gray)       synchronizer  S to C
+FIFO read pointer (Gray)        synchronizer  C to S
+B release count (Gray)          synchronizer  C to S
+clear request, C state          synchronizer  one bit, and two bits that change
+                                              one at a time
+FIFO words                      qualified     read behind the synchronized
+                                              write pointer
+``cfg_valid``                   synchronizer  core to stream
+copy request and acknowledge    synchronizer  pclk to core and back
+configuration words             qualified     copied behind the request
+core up, STATUS bits            synchronizer  core to pclk
+==============================  ============  =================================
 
 Floorplan
 ---------

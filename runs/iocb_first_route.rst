@@ -21,13 +21,13 @@ stage               setup SS  setup FF  hold SS  hold FF  overflow  DRC   cells 
 9 clock tree        +28.2     +295.9    +19.4    +10.0    n/a       n/a   5,695       36.8%
 10 global route     -52.1     +281.6    +29.6    +10.0    188       n/a   7,229       40.0%
 11 route, 12 final  +28.7     +294.7    +26.8    -36.7    n/a       102   7,061 (**)  n/a
-sign-off            +16.3               -98.4 (***)                 see below
+sign-off            +16.3               -98.4                       n/a   n/a         n/a
 ==================  ========  ========  =======  =======  ========  ====  ==========  =====
 
 (*) Ideal clocks, slow corner alone; TNS -2,674 ps. TNS is 0 at the clock tree
 and after routing, -309 ps at global routing.
 (**) Sign-off's ``cell_area_um2``.
-(***) Stream inputs into the partitions, see below.
+Sign-off's hold miss is on the stream inputs into the partitions, see below.
 
 Global routing first held back a quarter of each layer, as in the partition,
 and left 27,000 tracks over capacity in the SRAM band. A lower placement

@@ -51,17 +51,17 @@ gcells at 87% of what detailed routing fills. The router started from 2,132
 markers, mostly M2 spacing, and reached 0 in its fifth pass. The wiring
 and DRC checks found nothing.
 
-=============================  ==========================================
-figure                         final
-=============================  ==========================================
-cells (no taps or fill)        25,257 (22,086 synthesized)
-cell area                      4,531 um2, 59% of the 7,695 um2 core
-hold buffers                   595 at the tree, 176 at global routing
-clock buffers                  140 (132 of them ``BUFx12``)
-threshold mix                  LVT 28.8%, RVT 71.2%, SLVT 0%
-wire                           136,137 um, 270,681 vias
-power (TT, sustained workload) 9.17 mW, static drop 0.12% (limit 1%)
-=============================  ==========================================
+==============================  ==========================================
+figure                          final
+==============================  ==========================================
+cells (no taps or fill)         25,257 (22,086 synthesized)
+cell area                       4,531 um2, 59% of the 7,695 um2 core
+hold buffers                    595 at the tree, 176 at global routing
+clock buffers                   140 (132 of them ``BUFx12``)
+threshold mix                   LVT 28.8%, RVT 71.2%, SLVT 0%
+wire                            136,137 um, 270,681 vias
+power at TT, workload           9.17 mW, static drop 0.12% (limit 1%)
+==============================  ==========================================
 
 Clocks at sign-off (mean arrival at the registers from the partition's pins):
 
