@@ -30,11 +30,14 @@ foreach {bottom top} [list \
 }
 
 # Clock pins
-# clk_core enters at the middle of the north edge, beside the regional gate,
-# and clk_strm at the middle of the south edge with its stream.
+# clk_core enters at the east end of the north edge, beside the regional gate.
+# At the top the odd partitions are mirrored, so both pins of a pair face the
+# pair's shared channel, where the trunk's pair buffer stands. clk_strm
+# enters at the middle of the south edge with its stream.
 set middle [expr {$die_width / 2}]
 place_pin -pin_name clk_core -layer $::env(PIN_LAYER) \
-  -location [list $middle $die_height] -force_to_die_boundary
+  -location [list [expr {$die_width - $::env(CLOCK_PIN_INSET)}] $die_height] \
+  -force_to_die_boundary
 place_pin -pin_name clk_strm -layer $::env(PIN_LAYER) \
   -location [list $middle 0] -force_to_die_boundary
 

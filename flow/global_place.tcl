@@ -39,8 +39,8 @@ proc fix_in_top_row {inst x} {
 
 # Regional gate
 # The clock gate and its enable register, with the inverter between them,
-# sit in the top row beside the clk_core pin, so the trunk reaches the gate in
-# a short wire and the enable comes straight from its register.
+# sit in the top row and end under the clk_core pin, so the trunk reaches the
+# gate in a short wire and the enable comes straight from its register.
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -50,17 +50,25 @@ proc driver_of {net} {
   return ""
 }
 set clock_pin [[$block findBTerm clk_core] getBBox]
-set next_x [expr {([$clock_pin xMin] + [$clock_pin xMax]) / 2}]
+set pin_x [expr {([$clock_pin xMin] + [$clock_pin xMax]) / 2}]
 foreach gate [get_cells -filter "ref_name =~ ICG*"] {
   set inst [$block findInst [get_full_name $gate]]
-  set next_x [fix_in_top_row $inst $next_x]
+  set chain [list $inst]
   set input [$inst findITerm ENA]
   while {[set inst [driver_of [$input getNet]]] ne ""} {
-    set next_x [fix_in_top_row $inst $next_x]
+    set chain [linsert $chain 0 $inst]
     if {[$inst findITerm CLK] ne "NULL"} break
     set input [lindex [lmap iterm [$inst getITerms] {
       expr {[$iterm isInputSignal] ? $iterm : [continue]}
     }] 0]
+  }
+  set width 0
+  foreach inst $chain {
+    incr width [[$inst getMaster] getWidth]
+  }
+  set next_x [expr {$pin_x + [[[lindex $chain end] getMaster] getWidth] / 2 - $width}]
+  foreach inst $chain {
+    set next_x [fix_in_top_row $inst $next_x]
   }
 }
 

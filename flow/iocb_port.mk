@@ -39,7 +39,9 @@ export UTILIZATION_TARGET = 58
 export UTILIZATION_TOLERANCE = 3
 export SOUTH_PINS = strm_* clk_strm
 export NORTH_PINS = ram_* line_* done_* cfg_* clk_core rst_core_n rst_strm_n scan_* test_mode
-export CENTRED_PINS = clk_core clk_strm
+export CENTRED_PINS = clk_strm
+export EAST_END_PINS = clk_core
+export CLOCK_PIN_INSET = 3.08
 export PIN_LAYER = M5
 export PIN_CORNER_AVOIDANCE = 2.0
 
@@ -86,8 +88,8 @@ export PORT_BUFFER = BUFx2_ASAP7_75t_R
 # 51 ohm/um, since the trunks run on M4 and M5. The partition keeps its own
 # skew to 40 ps of the 100 ps allowed across the die. Hold is repaired to
 # 10 ps, which covers the 4 to 6 ps by which flat timing reads worse. The
-# root buffer, which drives the regional gate, is a strong SLVT one, since
-# the gate's distance from the top's root counts against 200 ps.
+# tree builder's root buffer on clk_core is taken out after the tree is
+# built, so the pin drives the regional gate and the ungated branch itself.
 export SLOW_LIB_FILES = $(call corner_libs,SS)
 export FAST_LIB_FILES = $(call corner_libs,FF)
 export CLOCK_WIRE_LAYER = M5

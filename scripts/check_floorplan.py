@@ -204,6 +204,13 @@ def main(argv):
                      "%s lies near the middle of its edge (%s um off)" % (
                          name, "?" if off is None else "%.1f" % off))
 
+    for name in settings.get("EAST_END_PINS", "").split():
+        pin = signal_pins.get(name)
+        off = (die[2] - pin["x"]) / units if pin else None
+        check.expect(pin is not None and off <= 0.1 * (die[2] - die[0]) / units,
+                     "%s lies at the east end of its edge (%s um from the corner)" % (
+                         name, "?" if off is None else "%.1f" % off))
+
     # Macros
     for name, component in layout["components"].items():
         master = masters.get(component["master"])
