@@ -148,6 +148,108 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   route_changes $before "slew round $round"
 }
 
+# SRAM lead
+# The delay ahead of each SRAM pair's clock buffer was set from estimates. On
+# the routed wires each delay buffer's threshold is chosen again so that the
+# pair leads the registers that drive it by sram_clock_lead. Cells of one
+# footprint and other thresholds need no new placement or routing.
+extract_parasitics -for_timing
+
+proc late_arrival {iterm} {
+  get_property [sta::db_to_sta_pin $iterm] arrival_max_rise
+}
+
+proc mean_arrival {iterms} {
+  set sum 0.0
+  foreach iterm $iterms {
+    set sum [expr {$sum + [late_arrival $iterm]}]
+  }
+  expr {$sum / [llength $iterms]}
+}
+
+# Register clock pins below a net, through the tree's buffers
+proc registers_below {net} {
+  set pins {}
+  set nets [list $net]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(DFF|SDF)} $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend pins $iterm
+      } elseif {[regexp {^(BUF|INV)} $master]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return $pins
+}
+
+# The clock cells are dont_touch from the tree stage on.
+proc swap_threshold {inst master} {
+  $inst setDoNotTouch 0
+  replace_cell [sta::db_inst_to_sta $inst] $master
+  $inst setDoNotTouch 1
+}
+
+set store_mean [mean_arrival [registers_below [[[$block findInst $line_store_gate] findITerm GCLK] getNet]]]
+set flavors {}
+foreach vt {SL L R} {
+  lappend flavors [regsub {_ASAP7_75t_\w+$} $delay_buffer _ASAP7_75t_$vt]
+}
+foreach inst [$block getInsts] {
+  if {![regexp {^clock_sram_(pair\d+)_buffer$} [$inst getName] -> pair]} continue
+  set pins {}
+  set partition_pins {}
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$iterm getInst] eq $inst} continue
+    lappend pins $iterm
+    regexp {u_ram(\d+)} [[$iterm getInst] getName] -> stream
+    lappend partition_pins [[$block findInst u_port$stream] findITerm clk_core]
+  }
+  set target [expr {min($store_mean, [mean_arrival $partition_pins] + $partition_clock_latency) - $sram_clock_lead}]
+  set chain {}
+  foreach other [$block getInsts] {
+    if {[string match clock_delay_sram_${pair}_buffer* [$other getName]]} {
+      lappend chain $other
+    }
+  }
+  set start [mean_arrival $pins]
+
+  # Effect of each threshold on one buffer of the chain, then the mix of
+  # thresholds that comes nearest the target
+  set best_mix [lrepeat [llength $chain] [lindex $flavors 1]]
+  if {[llength $chain] > 0} {
+    set steps {}
+    foreach flavor $flavors {
+      swap_threshold [lindex $chain 0] $flavor
+      lappend steps [expr {[mean_arrival $pins] - $start}]
+    }
+    swap_threshold [lindex $chain 0] [lindex $flavors 1]
+    set base [expr {$start - [lindex $steps 1]}]
+    set best 1e9
+    set count [llength $chain]
+    for {set fast 0} {$fast <= $count} {incr fast} {
+      for {set slow 0} {$fast + $slow <= $count} {incr slow} {
+        set plain [expr {$count - $fast - $slow}]
+        set arrival [expr {$base + $fast * [lindex $steps 0] + $plain * [lindex $steps 1] + $slow * [lindex $steps 2]}]
+        if {abs($arrival - $target) < $best} {
+          set best [expr {abs($arrival - $target)}]
+          set best_mix [concat [lrepeat $fast [lindex $flavors 0]] [lrepeat $plain [lindex $flavors 1]] \
+            [lrepeat $slow [lindex $flavors 2]]]
+        }
+      }
+    }
+    foreach cell $chain flavor $best_mix {
+      swap_threshold $cell $flavor
+    }
+  }
+  puts [format "eco sram lead: %s, %d delay buffers, %.1f ps to %.1f ps for %.1f ps (lead %.1f ps)" \
+    $pair [llength $chain] $start [mean_arrival $pins] $target [expr {$target + $sram_clock_lead - [mean_arrival $pins]}]]
+}
+
 # Hold into the partitions
 # One round of hold repair with sign-off's later reading of the partitions'
 # clock pins allowed for (partition_hold_allowance in platform.tcl).

@@ -88,17 +88,16 @@ foreach sram $srams {
 }
 
 # Trunk
-# The clk_core pin drives three buffers: one under the pin for the band
-# centre taps, and a root for each half of the partition row, side by side in
-# the strip between the partitions and the SRAMs straight below the pin. A
-# root drives a buffer over the middle of its half of the row, and that one a
-# buffer over each pair of partitions, which drives the two partitions'
-# clk_core pins. Every partition sees the same three buffers. The root and
-# half nets run 200 and 92 um in wide wires, and the pair nets 46 um, so a
-# partition pin gets a sharp edge. One root for both halves drove 130 fF and
-# lost 25 ps on its own slew and on the half buffers', one unbuffered root
-# net of 540 um gave 250 ps of slew, and half buffers that drove four
-# partition pins gave 100 to 200 ps of slew there.
+# The clk_core pin drives three buffers right under it: one for each half of
+# the partition row and one for the band centre taps. A half's buffer drives
+# a line down to the strip between the partitions and the SRAMs and along it
+# to the nearer pair of partitions, where one buffer clocks the pair's two
+# pins and a repeater drives the line on to the outer pair. With the half
+# buffers in the strip, the pin's own driver took 38 ps to reach them. Each pair's pins face the pair's shared channel, where its
+# buffer stands. No branch is lengthened to match another: the inner pairs'
+# gates are clocked earlier, and the skew budget is spent below the gates.
+# The segment lengths and their delays are derived in the specification's
+# clocking section.
 set pin_box [[$block findBTerm clk_core] getBBox]
 lassign [center $pin_box] pin_x pin_y
 set row_height [ord::dbu_to_microns [[[lindex [$block getRows] 0] getSite] getHeight]]
@@ -107,13 +106,6 @@ set strip_y [expr {[ord::dbu_to_microns [[$partitions(0) getBBox] yMax]] + $part
 
 foreach iterm [$root_net getITerms] {
   $iterm disconnect
-}
-set trunk_nets {}
-set branch_nets {}
-foreach side {west east} offset {-1.0 1.0} {
-  set trunk_root($side) [clock_buffer clock_trunk_root_$side $trunk_root_buffer \
-    [expr {$root_x + $offset}] $strip_y $root_net]
-  lappend trunk_nets $trunk_root($side)
 }
 
 proc pin_x {stream} {
@@ -131,15 +123,29 @@ proc mean_pin_x {streams} {
 
 set streams [lsort -integer [array names partitions]]
 set half [expr {[llength $streams] / 2}]
-foreach side {west east} members [list [lrange $streams 0 [expr {$half - 1}]] [lrange $streams $half end]] {
-  set side_net [clock_buffer clock_trunk_$side $trunk_buffer [mean_pin_x $members] $strip_y $trunk_root($side)]
-  lappend trunk_nets $side_net
+set trunk_nets {}
+set branch_nets {}
+foreach side {west east} offset {-1.0 1.0} members [list \
+    [lreverse [lrange $streams 0 [expr {$half - 1}]]] [lrange $streams $half end]] {
+  set line [clock_buffer clock_trunk_$side $trunk_buffer [expr {$root_x + $offset}] \
+    [expr {[ord::dbu_to_microns [[$block getCoreArea] yMax]] - $row_height}] $root_net]
+  lappend trunk_nets $line
+  set pairs {}
   foreach {one other} $members {
-    set pair_net [clock_buffer clock_tap_port$one$other $tap_buffer [mean_pin_x [list $one $other]] \
-      $strip_y $side_net]
+    lappend pairs [lsort -integer [list $one $other]]
+  }
+  foreach pair $pairs {
+    lassign $pair one other
+    set x [mean_pin_x $pair]
+    set pair_net [clock_buffer clock_tap_port$one$other $tap_buffer $x $strip_y $line]
     lappend branch_nets $pair_net
     [$partitions($one) findITerm clk_core] connect $pair_net
     [$partitions($other) findITerm clk_core] connect $pair_net
+    if {$pair ne [lindex $pairs end]} {
+      set line [clock_buffer clock_trunk_${side}_$one$other $trunk_buffer \
+        [expr {$x + $offset * $trunk_repeater_offset}] $strip_y $line]
+      lappend trunk_nets $line
+    }
   }
 }
 set tap_nets {}
@@ -158,12 +164,13 @@ dict for {region gate} $gates {
   [$gate findITerm CLK] connect $net
 }
 
-# Trunk wires, 0.16 um wide on M6 and M7. Double width is not in these
-# layers' width tables, and the router wrote such wires at the least width,
-# which made the routed trunk 40 to 50 ps slower than its estimate. The short
-# pair nets keep the least width and also take M5, the layer of the
-# partitions' pins.
-create_ndr -name clock_trunk -width $trunk_wire_width -spacing $trunk_wire_spacing
+# Trunk wires
+# The trunk keeps the least width of M6 and M7, the only width in the kit's
+# extraction rules, so that the router's and sign-off's extractions agree.
+# Wider wires were read at the least width's resistance at sign-off and
+# clocked the partitions 25 to 30 ps later there. The wires get double
+# spacing. The pair nets also take M5, the layer of the partitions' pins.
+create_ndr -name clock_trunk -spacing $trunk_wire_spacing
 foreach net $trunk_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
@@ -202,46 +209,58 @@ clock_tree_synthesis -clk_nets $tree_nets -buf_list $cts_buffers -root_buf $cts_
 set_propagated_clock [all_clocks]
 
 # SRAM branch
-# Behind the line store gate a tap at the band centre drives one buffer for
-# each half of the band, and that one a buffer in each pair's pin channel,
-# which clocks the pair.
+# Behind the line store gate a buffer for each half of the band stands beside
+# the gate and drives a line along the SRAM row to the nearer pair's pin
+# channel. There a buffer clocks the pair, and a repeater drives the line on
+# to the outer pair, as on the trunk.
 set store_gclk [[[dict get $gates store] findITerm GCLK] getNet]
 lassign [center [[dict get $gates store] getBBox]] x y
-set sram_tap [clock_buffer clock_tap_sram $tap_buffer [ord::dbu_to_microns $x] $tap_y $store_gclk]
+set gate_x [ord::dbu_to_microns $x]
 set ordered [lsort -real -index 0 [lmap pin $sram_pins {
   list [ord::dbu_to_microns [lindex [center [$pin getBBox]] 0]] [ord::dbu_to_microns [lindex [center [$pin getBBox]] 1]] $pin
 }]]
-set pairs [expr {[llength $ordered] / 2}]
-foreach side {west east} first [list 0 [expr {$pairs / 2}]] {
-  set members [lrange $ordered [expr {2 * $first}] [expr {2 * $first + $pairs - 1}]]
-  set x 0.0
+set sram_pairs {}
+foreach {one other} $ordered {
+  lappend sram_pairs [list [expr {([lindex $one 0] + [lindex $other 0]) / 2}] [lindex $one 1] \
+    [llength $sram_pairs] [lindex $one 2] [lindex $other 2]]
+}
+set sram_lines {}
+set sram_pair_nets {}
+foreach side {west east} offset {-1.0 1.0} {
+  set members [lsort -real -index 0 [lmap pair $sram_pairs {
+    expr {([lindex $pair 0] - $gate_x) * $offset > 0 ? [list [expr {abs([lindex $pair 0] - $gate_x)}] {*}$pair] : [continue]}
+  }]]
+  set line [clock_buffer clock_sram_$side $tap_buffer [expr {$gate_x + $offset}] $tap_y $store_gclk]
+  lappend sram_lines $line
   foreach member $members {
-    set x [expr {$x + [lindex $member 0] / [llength $members]}]
-  }
-  set half_net [clock_buffer clock_sram_$side $tap_buffer $x [lindex $members 0 1] $sram_tap]
-  foreach {one other} $members {
-    set pair_x [expr {([lindex $one 0] + [lindex $other 0]) / 2}]
-    set pair_net [clock_buffer clock_sram_pair[expr {[lsearch -exact $ordered $one] / 2}] \
-      $tap_buffer $pair_x [lindex $one 1] $half_net]
-    [lindex $one 2] connect $pair_net
-    [lindex $other 2] connect $pair_net
+    lassign $member - pair_x pin_y index one other
+    set pair_net [clock_buffer clock_sram_pair$index $tap_buffer $pair_x $pin_y $line]
+    lappend sram_pair_nets $pair_net
+    $one connect $pair_net
+    $other connect $pair_net
+    if {$member ne [lindex $members end]} {
+      set line [clock_buffer clock_sram_${side}_$index $trunk_buffer \
+        [expr {$pair_x + $offset * $trunk_repeater_offset}] $pin_y $line]
+      lappend sram_lines $line
+    }
   }
 }
+foreach net $sram_lines {
+  assign_ndr -ndr clock_trunk -net [$net getName]
+}
+set_net_routing -layers $trunk_layers [get_nets [lmap net $sram_lines { $net getName }]]
+set_net_routing -layers $branch_layers [get_nets [lmap net $sram_pair_nets { $net getName }]]
 detailed_placement
 estimate_parasitics -placement
 
 # Balance with the partitions
-# Each top region waits until the partitions' leaves have their clock. The
-# scheduler takes its wait ahead of its gate as far as the gate's limit
-# allows, and the rest right ahead of its tree. The line store takes all of
-# its wait behind its gate, so that the SRAM branch can lead its registers,
-# and the SRAMs then wait until they lead by 60 ps. A buffer goes in only
-# where the region lacks three quarters of a step, since the SRAM branch's
-# first buffer drives two long wires and adds twice the step.
-proc balance {region pins target insertion {gate_pin ""}} {
+# Each top region waits until the partitions' leaves have their clock, on
+# average over the eight. The wait goes behind the region's gate, right
+# ahead of its tree, so the gates stay near the root. A buffer goes in only
+# where the region lacks three quarters of a step.
+proc balance {region pins target insertion} {
   set count 0
   while {$target - [mean_arrival $pins] >= 0.75 * $::delay_step} {
-    if {$gate_pin ne "" && [late_arrival $gate_pin] + $::delay_step > $::gate_latency_limit} break
     insert_buffer -buffer_cell $::delay_buffer {*}$insertion \
       -buffer_name clock_delay_${region}_buffer -net_name clock_delay_$region
     estimate_parasitics -placement
@@ -251,25 +270,43 @@ proc balance {region pins target insertion {gate_pin ""}} {
     $region $count [mean_arrival $pins] $target]
 }
 
-set delay_step 20.0
 set port_pins [lmap stream $streams { $partitions($stream) findITerm clk_core }]
 set target [expr {[mean_arrival $port_pins] + $partition_clock_latency}]
 balance top [dict get $leaves top] $target {-net clock_tap_top}
 dict for {region gate} $gates {
   set tree_roots {}
   foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
-    if {[$iterm isInputSignal] && [[$iterm getInst] getName] ne "clock_tap_sram_buffer"} {
+    if {[$iterm isInputSignal] && ![string match clock_sram_* [[$iterm getInst] getName]]} {
       lappend tree_roots [sta::db_to_sta_pin $iterm]
     }
   }
-  set pins [dict get $leaves $region]
-  if {$region ne "store"} {
-    balance $region $pins $target [list -net clock_tap_$region] [$gate findITerm CLK]
-  }
-  balance $region $pins $target [list -load_pins $tree_roots]
+  balance $region [dict get $leaves $region] $target [list -load_pins $tree_roots]
 }
-set sram_target [expr {[mean_arrival [dict get $leaves store]] - $sram_clock_lead}]
-balance sram $sram_pins $sram_target {-net clock_tap_sram}
+
+# SRAM lead
+# An SRAM's inputs come from the line store registers and from its stream's
+# partition, so its pair of SRAMs leads the earlier of the two. The delay
+# goes in right ahead of the pair's buffer, where it drives no long wire and
+# its estimate holds once routed. The routed ECO then trims it.
+set store_mean [mean_arrival [dict get $leaves store]]
+foreach inst [$block getInsts] {
+  if {![string match clock_sram_pair*_buffer [$inst getName]]} continue
+  set pins {}
+  set streams_of_pair {}
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$iterm getInst] eq $inst} continue
+    lappend pins $iterm
+    regexp {u_ram(\d+)} [[$iterm getInst] getName] -> stream
+    lappend streams_of_pair $stream
+  }
+  set partition_mean [expr {[mean_arrival [lmap stream $streams_of_pair { $partitions($stream) findITerm clk_core }]] \
+    + $partition_clock_latency}]
+  set target [expr {min($store_mean, $partition_mean) - $sram_clock_lead}]
+  regexp {clock_sram_(pair\d+)_buffer} [$inst getName] -> pair
+  lassign [center [$inst getBBox]] x y
+  balance sram_$pair $pins $target [list -load_pins [list [sta::db_to_sta_pin [$inst findITerm A]]] \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]]
+}
 foreach pin $sram_pins {
   puts [format "clock balance: %s at %.1f ps" [[$pin getInst] getName] [late_arrival $pin]]
 }

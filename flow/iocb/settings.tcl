@@ -70,45 +70,44 @@ set port_buffer BUFx2_ASAP7_75t_R
 set place_density 0.60
 
 # Clock trunk
-# The trunk's buffers stand in the strip between the partitions and the
-# SRAMs, and its nets keep to M6 and M7 in 0.16 um wires, the next width
-# that the layers allow. The buffers are SLVT, which takes about a fifth off
-# each stage.
+# The trunk's nets keep to M6 and M7 at the least width, with four times
+# the least spacing. Against double spacing that took 13 to 20 ps off the
+# outer pairs' pins once routed. The buffers are SLVT, which takes
+# about a fifth off each stage. A repeater stands this far (um) outward of
+# the pair buffer that it shares a line with.
 set line_store_gate u_gate_ctrl.u_gate_store.u_icg
 set scheduler_gate u_gate_ctrl.u_gate_sched.u_icg
-set trunk_root_buffer BUFx24_ASAP7_75t_SL
 set trunk_buffer BUFx24_ASAP7_75t_SL
 set tap_buffer BUFx16f_ASAP7_75t_SL
 set trunk_layers M6-M7
-set trunk_wire_width {M6:M7 0.16}
-set trunk_wire_spacing {M6:M7 0.072}
+set trunk_wire_spacing {M6:M7 0.128}
+set trunk_repeater_offset 2.0
 set branch_layers M5-M7
 set stream_clock_buffer BUFx4_ASAP7_75t_L
 
 # Region trees and balance
 # Clock wires are estimated as M6, since the trunk and the upper levels of
 # the region trees run on M6 and M7.
-# A partition's clk_core leaves come 201 ps after its pin at SS (the
-# partition's own sign-off), so the top's leaves aim at the mean arrival at
-# the partitions' pins plus that. A top gate stays 20 ps inside its 200 ps
-# from the root, and the rest of its region's wait goes behind it. The SRAM
-# clocks lead their region's leaves by 60 ps, which covers the SRAM's 50 ps
-# of hold.
+# A partition's clk_core leaves come 187 ps after its pin at SS on average
+# (the partition's routed netlist and sign-off's parasitics), so the top's
+# leaves aim at the mean arrival at the partitions' pins plus that. The SRAM
+# clocks lead the registers that drive them by 60 ps, which covers the
+# SRAM's 50 ps of hold. A delay buffer with no wire to drive adds about one
+# step (ps).
 set clock_wire_layer M6
 set cts_buffers {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 set cts_root_buffer BUFx12_ASAP7_75t_L
 set cts_max_skew 30
 set cts_max_slew 60
-set partition_clock_latency 201
-set gate_latency_limit 180
+set partition_clock_latency 187
 set delay_buffer BUFx4_ASAP7_75t_L
+set delay_step 20.0
 set sram_clock_lead 60
-set sram_clock_buffer BUFx4_ASAP7_75t_L
 set hold_margin 10
-# The constraints' hold uncertainty, and what repairs add to it at the
-# partitions' clock pins for sign-off's slower reading of the trunk
+# The constraints' hold uncertainty, and what the routed ECO adds to it at
+# the partitions' clock pins for sign-off's own extraction of the trunk
 set hold_uncertainty 8
-set partition_hold_allowance 40
+set partition_hold_allowance 10
 
 # Routing
 # The top routes signals on M2 to M7 and over the partitions on M6 and M7
