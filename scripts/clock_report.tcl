@@ -19,7 +19,17 @@ set top_spef [input TOP_SPEF]
 set partition_netlist [input PARTITION_NETLIST]
 set partition_spef [input PARTITION_SPEF]
 set sdc [input TOP_SDC]
-set table [expr {[info exists ::env(LATENCY_TABLE)] ? $::env(LATENCY_TABLE) : ""}]
+proc optional {name} {
+  expr {[info exists ::env($name)] ? $::env($name) : ""}
+}
+set table [optional LATENCY_TABLE]
+set extraction [optional EXTRACTION]
+if {$extraction eq ""} {
+  set extraction "the router's parasitics"
+}
+set gates_out [optional GATE_LATENCY_OUT]
+set gates_beside [optional GATE_LATENCY_BESIDE]
+set path_report [optional GATE_PATH_REPORT]
 
 # Limits of the specification (ps, %)
 set gate_limit 200.0
@@ -165,6 +175,44 @@ if {[llength $rows] != 10} {
   set failed 1
 }
 
+# Gate latencies of this extraction for a later run, and those of an
+# earlier run for the column beside
+if {$gates_out ne ""} {
+  set file [open $gates_out w]
+  foreach row $rows {
+    puts $file [lrange $row 0 1]
+  }
+  close $file
+}
+set beside [dict create]
+if {$gates_beside ne ""} {
+  set file [open [input GATE_LATENCY_BESIDE]]
+  foreach line [split [string trim [read $file]] \n] {
+    if {[llength $line] != 2 || ![string is double [lindex $line 1]]} {
+      error "clock report: unreadable line in $gates_beside: $line"
+    }
+    dict set beside {*}$line
+  }
+  close $file
+  foreach row $rows {
+    if {![dict exists $beside [lindex $row 0]]} {
+      error "clock report: $gates_beside has no latency for [lindex $row 0]"
+    }
+  }
+}
+
+# Clock paths of the latest gate and of the earliest partition gate, stage
+# by stage
+set worst [lindex [lsort -real -decreasing -index 1 $rows] 0 0]
+set nearest [lindex [lsort -real -index 1 [lsearch -all -inline -glob $rows u_port*]] 0 0]
+if {$path_report ne ""} {
+  report_checks -path_delay max -to [get_pins $worst/ENA] -format full_clock_expanded \
+    -fields {slew cap input_pins fanout} -digits 1 > $path_report
+  report_checks -path_delay max -to [get_pins $nearest/ENA] -format full_clock_expanded \
+    -fields {slew cap input_pins fanout} -digits 1 >> $path_report
+  puts "clock report: latest gate $worst, earliest partition gate $nearest, paths in $path_report"
+}
+
 set skew [expr {$latest - $earliest}]
 set coverage [expr {100.0 * $behind / $registers}]
 set slvt_share [expr {100.0 * $slvt / $cells}]
@@ -210,19 +258,33 @@ if {$table ne ""} {
   puts $file "============="
   puts $file ""
   puts $file "This page is written by ``scripts/clock_report.tcl`` (``make -f flow/iocb.mk"
-  puts $file "-f tools/top.mk clock-report``) from the routed netlists and extracted"
-  puts $file "parasitics of the top and the partition, timed flat at the slow corner (SS,"
-  puts $file "0.63 V, 100 C) with 5% derates. Latency is the late arrival of the rising"
-  puts $file "edge at the gate's clock pin, counted from the ``clk_core`` pin of the die."
-  puts $file "Each gate must be at most [format %.0f $gate_limit] ps from the root."
+  puts $file "-f tools/top.mk clock-report``) from the routed netlists of the top and the"
+  puts $file "partition, timed flat at the slow corner (SS, 0.63 V, 100 C) with 5%"
+  puts $file "derates on $extraction. Latency is the late arrival of the"
+  puts $file "rising edge at the gate's clock pin, counted from the ``clk_core`` pin of"
+  puts $file "the die. Each gate must be at most [format %.0f $gate_limit] ps from the root."
+  if {[dict size $beside] > 0} {
+    puts $file "The router's own extraction of the same layouts gives the column beside."
+  }
   puts $file ""
-  set rule "[string repeat = 40]  [string repeat = 12]  [string repeat = 8]"
-  puts $file $rule
-  puts $file [format "%-40s  %-12s  %-8s" "regional gate" "latency (ps)" "limit"]
-  puts $file $rule
-  foreach row $rows {
-    lassign $row name latency verdict
-    puts $file [format "%-40s  %12.1f  %-8s" "``$name``" $latency $verdict]
+  if {[dict size $beside] > 0} {
+    set rule "[string repeat = 40]  [string repeat = 14]  [string repeat = 14]  [string repeat = 8]"
+    puts $file $rule
+    puts $file [format "%-40s  %-14s  %-14s  %-8s" "regional gate" "sign-off (ps)" "router (ps)" "limit"]
+    puts $file $rule
+    foreach row $rows {
+      lassign $row name latency verdict
+      puts $file [format "%-40s  %14.1f  %14.1f  %-8s" "``$name``" $latency [dict get $beside $name] $verdict]
+    }
+  } else {
+    set rule "[string repeat = 40]  [string repeat = 12]  [string repeat = 8]"
+    puts $file $rule
+    puts $file [format "%-40s  %-12s  %-8s" "regional gate" "latency (ps)" "limit"]
+    puts $file $rule
+    foreach row $rows {
+      lassign $row name latency verdict
+      puts $file [format "%-40s  %12.1f  %-8s" "``$name``" $latency $verdict]
+    }
   }
   puts $file $rule
   puts $file ""
@@ -257,6 +319,10 @@ if {$table ne ""} {
   close $file
 }
 
+if {[optional FIGURES_ONLY] eq "1"} {
+  puts "clock report: figures written, not judged"
+  exit 0
+}
 if {$failed} {
   puts "clock report: FAIL"
   exit 1
