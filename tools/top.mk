@@ -35,24 +35,46 @@ $(eval $(call top_stage,11_route,$(RESULTS_DIR)/10_global_route.odb))
 $(eval $(call top_stage,11_1_eco,$(RESULTS_DIR)/11_route.odb))
 $(eval $(call top_stage,12_final,$(RESULTS_DIR)/11_1_eco.odb $(IOCB_PORT_GDS)))
 
-.PHONY: synth layout timing clock route
+# Hand-off views of the routed top, one session a corner, each corner's
+# view through the partition's view of that corner. The slow session also
+# writes the abstract.
+TOP_VIEWS = $(RESULTS_DIR)/views
+define top_view
+$(TOP_VIEWS)/$(DESIGN)_$(1).lib $(2) &: $(RESULTS_DIR)/12_final.odb flow/iocb/13_views.tcl \
+  flow/iocb/settings.tcl flow/iocb/platform.tcl $(SDC_FUNC) $(IOCB_PORT_VIEWS)/iocb_port_$(1).lib
+	mkdir -p $(RESULTS_DIR)/logs
+	VIEW_CORNER=$(1) $(LAYPNR) -log $(RESULTS_DIR)/logs/13_views_$(1).log flow/iocb/13_views.tcl
+endef
+$(eval $(call top_view,ss,$(TOP_VIEWS)/$(DESIGN).lef))
+$(eval $(call top_view,tt))
+$(eval $(call top_view,ff))
+
+.PHONY: synth layout timing clock route views
 synth: $(NETLIST)
 layout: $(RESULTS_DIR)/7_detail_place.odb
 clock: $(RESULTS_DIR)/9_clock_tree.odb
 route: $(RESULTS_DIR)/12_final.odb
+views: $(addprefix $(TOP_VIEWS)/$(DESIGN),.lef _ss.lib _tt.lib _ff.lib)
 
 timing: $(RESULTS_DIR)/7_detail_place.odb
 	$(LAYPNR) -log $(RESULTS_DIR)/logs/8_report.log flow/iocb/8_report.tcl
 
-# clk_core across both levels, flat, from each level's routed netlist and
-# parasitics; writes the trunk latency table
-PARTITION_SIGNOFF ?= build/signoff/iocb_port
+# clk_core across both levels, flat, from each level's routed netlist: first
+# on the router's parasitics for the gate latencies alone, then on sign-off's,
+# which are judged and written to the trunk latency table with the router's
+# beside them
+TOP_SIGNOFF_SPEF ?= build/signoff/iocb/parasitics/SS.spef
+PARTITION_SIGNOFF_SPEF ?= build/signoff/iocb_port/parasitics/SS.spef
+CLOCK_REPORT := TOP_NETLIST=$(RESULTS_DIR)/12_final.v PARTITION_NETLIST=build/iocb_port/11_final.v \
+  TOP_SDC=$(SDC_FUNC)
 .PHONY: clock-report
 clock-report: $(RESULTS_DIR)/12_final.odb
-	TOP_NETLIST=$(RESULTS_DIR)/12_final.v TOP_SPEF=$(RESULTS_DIR)/12_final.spef \
-	  PARTITION_NETLIST=build/iocb_port/11_final.v \
-	  PARTITION_SPEF=build/iocb_port/11_final.spef \
-	  TOP_SDC=$(SDC_FUNC) LATENCY_TABLE=doc/trunk_latency.rst \
+	$(CLOCK_REPORT) TOP_SPEF=$(RESULTS_DIR)/12_final.spef PARTITION_SPEF=build/iocb_port/11_final.spef \
+	  FIGURES_ONLY=1 GATE_LATENCY_OUT=$(RESULTS_DIR)/reports/gate_latency_router.txt \
+	  $(LAYPNR) -log $(RESULTS_DIR)/logs/clock_report_router.log scripts/clock_report.tcl
+	$(CLOCK_REPORT) TOP_SPEF=$(TOP_SIGNOFF_SPEF) PARTITION_SPEF=$(PARTITION_SIGNOFF_SPEF) \
+	  EXTRACTION="sign-off's parasitics" GATE_LATENCY_BESIDE=$(RESULTS_DIR)/reports/gate_latency_router.txt \
+	  GATE_PATH_REPORT=$(RESULTS_DIR)/reports/gate_paths.txt LATENCY_TABLE=doc/trunk_latency.rst \
 	  $(LAYPNR) -log $(RESULTS_DIR)/logs/clock_report.log scripts/clock_report.tcl
 
 # Both levels flat, each mode and corner in a session of its own, then the
