@@ -14,7 +14,8 @@ PLATFORM_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
   $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef
 
 .PHONY: help rtl model port-synth port-place port-views top-synth top-place \
-  place views picture floorplan-check power-sources early equivalence check signoff clean
+  place views check-views check-views-broken picture floorplan-check power-sources early \
+  equivalence check signoff clean
 
 help:
 	@echo "rtl          lint every RTL file"
@@ -24,6 +25,8 @@ help:
 	@echo "port-views   partition abstract and timing views, one corner a session"
 	@echo "top-place    top: synthesis with the partition as a black box, floorplan, placement"
 	@echo "place        both levels through placement"
+	@echo "views        hand-off views of both levels from a clean checkout, and their checks"
+	@echo "check-views  hold each level's LEF, Liberty views and GDS to its final netlist"
 	@echo "early        sign-off's early checks of both levels"
 	@echo "scan-shift   shift through every chain of both levels' final netlists"
 	@echo "power-sources  bump points of the top's sign-off from its routed grid"
@@ -50,10 +53,42 @@ port-place:
 port-views: port-place
 	$(PORT_MAKE) views
 
-# Hand-off views: the partition's GDS, LEF and Liberty, the top's GDS
+# Hand-off views
+# Each level's GDS, final netlist and SPEF come with its route, then its
+# abstract and a Liberty view a corner. Our own checks close the target.
 views: port-views
 	$(PORT_MAKE) route
-	$(TOP_MAKE) route
+	$(TOP_MAKE) route views
+	$(MAKE) --no-print-directory check-views check-views-broken
+
+# Checks of the hand-off views
+# Each level's LEF, Liberty views and GDS are held to its final netlist: pin
+# names, directions and bus widths, the LEF's size against the die and its
+# obstructions over the level's routing layers, and a layout for every cell
+# that the netlist uses. The kit's SRAM has no layout and stays an empty cell.
+# check-views-broken runs the check on broken copies of the partition's
+# views and passes only when every copy fails for its own fault.
+PORT_RESULTS ?= build/iocb_port
+TOP_RESULTS ?= build/iocb
+VIEWS_BROKEN_DIR ?= build/views_broken
+VIEW_CORNERS := ss tt ff
+PORT_VIEWS_CHECKED = --top iocb_port --netlist $(PORT_RESULTS)/11_final.v \
+  --lef $(PORT_RESULTS)/views/iocb_port.lef --def $(PORT_RESULTS)/11_final.def --obstruct M1-M5 \
+  --lib $(foreach corner,$(VIEW_CORNERS),$(PORT_RESULTS)/views/iocb_port_$(corner).lib) \
+  --gds $(PORT_RESULTS)/11_final.gds
+TOP_VIEWS_CHECKED = --top iocb --netlist $(TOP_RESULTS)/12_final.v \
+  --lef $(TOP_RESULTS)/views/iocb.lef --def $(TOP_RESULTS)/12_final.def --obstruct M1-M7 \
+  --lib $(foreach corner,$(VIEW_CORNERS),$(TOP_RESULTS)/views/iocb_$(corner).lib) \
+  --gds $(TOP_RESULTS)/12_final.gds --allow-empty fakeram7_64x256
+
+check-views:
+	@status=0; \
+	$(PYTHON_EXE) scripts/check_views.py $(PORT_VIEWS_CHECKED) || status=1; \
+	$(PYTHON_EXE) scripts/check_views.py $(TOP_VIEWS_CHECKED) || status=1; \
+	exit $$status
+
+check-views-broken:
+	$(PYTHON_EXE) tests/cases/views_broken.py --out $(VIEWS_BROKEN_DIR) $(PORT_VIEWS_CHECKED)
 
 # Top
 top-synth: port-views
@@ -129,4 +164,4 @@ signoff:
 	exit $$status
 
 clean:
-	rm -rf build/iocb_port build/iocb build/signoff build/model build/equivalence
+	rm -rf build/iocb_port build/iocb build/signoff build/model build/equivalence build/views_broken

@@ -69,22 +69,65 @@ shared pin channel. The die's stream pins follow each partition's AXI pins.
 Hand-off views
 --------------
 
-The views are built by ``make views`` from a clean checkout. The list below
-grows as the flow reaches each step.
+``make views`` builds every view below from a clean checkout. It runs the
+layouts of both levels, writes each level's abstract and a Liberty view for
+each corner, and ends with our own check of the views
+(``scripts/check_views.py``). A view marked checked has passed that check
+against its level's final netlist. Pin names, directions and bus widths must
+match the netlist's ports, the LEF's size must match the die and its
+obstructions must cover the level's routing layers, and every cell that the
+netlist uses must have a layout in the GDS. ``make check-views-broken`` runs
+the check on broken copies of the partition's views and passes only when each
+copy fails for its own fault.
 
-=====================  ========================================================
-view                   state
-=====================  ========================================================
-RTL                    ``rtl/``
-constraints by mode    ``constraints/``, ``func`` and ``shift`` for each level
-partition GDS          ``build/iocb_port/11_final.gds``, signed off
-partition netlist,     ``build/iocb_port/11_final.v`` and ``11_final.spef``
-SPEF
-partition LEF          ``build/iocb_port/views/iocb_port.lef``, from the routed
-                       database
-partition Liberty      ``build/iocb_port/views/iocb_port_{ss,tt,ff}.lib``, one
-                       session a corner, from an SDC without a driving cell
-top layout             ``build/iocb/12_final.{def,gds,v,spef}``, signed off
-trunk latency table    ``doc/trunk_latency.rst`` (partition gates miss 200 ps by
-                       9 to 17 ps)
-=====================  ========================================================
+===================  ====================================================  ==========================
+view                 path                                                  state
+===================  ====================================================  ==========================
+RTL                  ``rtl/``                                              frozen
+partition GDS        ``build/iocb_port/11_final.gds``                      built, signed off, checked
+partition netlist    ``build/iocb_port/11_final.v``                        built, signed off
+partition SPEF       ``build/iocb_port/11_final.spef``                     built, serves every corner
+partition LEF        ``build/iocb_port/views/iocb_port.lef``               built, checked
+partition Liberty    ``build/iocb_port/views/iocb_port_{ss,tt,ff}.lib``    built, checked
+partition SDC        ``constraints/iocb_port.{func,shift}.sdc``            read by sign-off
+top GDS              ``build/iocb/12_final.gds``                           built, signed off, checked
+top netlist          ``build/iocb/12_final.v``                             built, signed off
+top SPEF             ``build/iocb/12_final.spef``                          built, serves every corner
+top LEF              ``build/iocb/views/iocb.lef``                         built, checked
+top Liberty          ``build/iocb/views/iocb_{ss,tt,ff}.lib``              built, checked, estimate
+top SDC              ``constraints/iocb.{func,shift}.sdc``                 read by sign-off
+trunk latency table  ``doc/trunk_latency.rst``                             partition gates miss
+                                                                           200 ps by 9 to 17 ps
+===================  ====================================================  ==========================
+
+Each GDS is written by the level's final stage with the standard cells'
+layouts merged in, and the top's also holds the partition's own GDS. The kit
+has no layout for the SRAM (``fakeram7_64x256``), so the SRAM stays an empty
+cell of that name in the top's GDS, as sign-off takes a kit macro.
+
+The kit has one set of extraction rules (``rcx_patterns.rules`` of the ASAP7
+platform), so each level has one SPEF, and it serves SS, TT and FF alike.
+
+The abstracts are written from the routed databases. They give the die's
+size, every pin with its layers and an obstruction over the whole die on
+every layer in use. The partition's pins are on M5 and it obstructs M1 to M5.
+The top's signal pins are on M5 and M7, its supply pins on M9, and it
+obstructs M1 to M9.
+
+Each Liberty view is written in a session of its own corner, from the final
+database and its SPEF, with the port budgets' clocks of the functional SDC.
+That SDC is read without its ``set_driving_cell`` line (the copy is
+``views/LEVEL.views.sdc``), because the timing model would otherwise count
+the driving cell into every arc and the SoC would count its own driver
+again. The top's views time each partition through the partition's view of
+the same corner. The SRAM has a typical Liberty view only
+(``fakeram7_64x256.lib``), which is used at every corner, so every arc of the
+top's views that passes through an SRAM is an estimate. The header of each
+top view says so and counts the ports that have a path into or out of an
+SRAM. There were none in the views written from the signed-off layout,
+because the SRAMs' inputs and outputs meet registers at the top.
+
+The SDC of each mode is not copied into the views folders. Its port budgets
+are placed against the mean clock arrival of the layout that reads it
+(``at_mean_arrival`` from sign-off's SDC helper), so the file in
+``constraints/`` is the view itself.

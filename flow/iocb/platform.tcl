@@ -40,16 +40,18 @@ proc cell_libraries {process} {
 # Corners
 # Up to placement the stages see the slow corner alone (SS, 0.63 V, 100 C).
 # From the clock tree on a stage sets corners before it sources this file,
-# and repairs and reports then see the fast corner (FF) too. The SRAM has a
-# typical view only, which stands in at both.
+# and repairs and reports then see the fast corner (FF) too. The views stage
+# loads one corner of slow, typical and fast a session. The SRAM has a
+# typical view only, which stands in at every corner.
 if {[info exists corners]} {
-  define_corners slow fast
-  foreach corner {slow fast} process {SS FF} view {ss ff} {
+  define_corners {*}$corners
+  foreach corner $corners {
+    set process [dict get {slow SS typical TT fast FF} $corner]
     foreach file [cell_libraries $process] {
       read_liberty -corner $corner $file
     }
     read_liberty -corner $corner $platform/lib/NLDM/$sram_cell.lib
-    read_liberty -corner $corner $views/iocb_port_$view.lib
+    read_liberty -corner $corner $views/iocb_port_[string tolower $process].lib
   }
 } else {
   foreach file [cell_libraries SS] {
