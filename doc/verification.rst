@@ -258,24 +258,98 @@ their valid is high. In a two-state simulator these checks cannot fail.
 Mutants
 ~~~~~~~
 
-Sign-off's mutant draws catch 26 of 30 over all modules and 20 of 20 in
-control logic (sign-off run of the top on commit 0bc126d's bench). The last
-three catches came from the window edges and the pair orders of the deadline
-run and from the withheld data credits of the slots run, and each of those
-checks was seen to fail on its mutant. We believe the four survivors change no
-output that the interface specifies:
+Sign-off's mutant draws catch 28 of 30 over all modules and 20 of 20 in
+control logic (sign-off run of the top with ``--only bench,mutants`` on the
+working tree after commit a4751f7). Earlier catches came from the window edges
+and pair orders of the deadline run and from the withheld data credits of the
+slots run. Before the line store check below, the same draw caught 26 of 30
+and left these four:
 
-- The reset value of the core time. Every deadline stamp and every urgency
-  test uses the time only as a difference against the same counter, so an
-  offset from reset cancels.
-- A stream's copy of the core reset that releases one stream cycle early. The
-  ready signals that it gates are already held low by the clear handshake,
-  which has not finished at that point.
-- The line store gate's enable held high, and its read-in-flight term
-  inverted, which holds it high almost always. Apart from power, this only
-  acknowledges the first row write after an idle period one core cycle
-  earlier, and the interface gives no latency from a beat to its request, so
-  the bench does not judge it.
+======  ===============================================  ======================
+number  change                                           now
+======  ===============================================  ======================
+8       read-in-flight term of the line store gate's     caught by ``slots``
+        enable inverted, which holds the enable high
+        whenever no read is in flight
+10      line store gate's enable register stuck at 1     caught by ``slots``
+16      stream 3's copy of the core reset on its own     survives, changes no
+        clock (``u_core_strm_reset``) released one       specified output
+        stream edge early
+19      core time reset to 64 instead of 0               survives, changes no
+                                                         specified output
+======  ===============================================  ======================
+
+The checks below were added for them. Each was seen to fail once, either on its
+mutant or in a copy of the bench given a wrong expectation.
+
+=================  ============================================  ======================
+run                check                                         seen to fail on
+=================  ============================================  ======================
+``slots``          a line written into a closed line store is    mutants 8 and 10
+                   requested two cycles later than one written   (0 cycles later)
+                   into an open line store, summed over both
+                   parities of the pick
+``slots``          lines at one parity all have the same         equal latencies taken
+                   latency, lines end at both parities, the      as a fault, one line
+                   held line is requested and a line waits for   per case, answers kept
+                   its data before the open case                 held, a wrong address
+every run          ``awready`` and ``wready`` low on the first   a bound of 40 edges
+                   two stream edges after ``rst_core_n`` rises   (``awready`` high on
+                                                                 edge 29)
+``reset_alone``    core reset with AW and the first W beat       two answers expected
+                   held on every stream, each answered once
+                   with OKAY
+=================  ============================================  ======================
+
+The line store gate's enable register loads one cycle after its condition
+appears, and a row write is acknowledged only while the gate is open
+(Pauillac-IOCB specification, Clocks). After an idle period a row write
+therefore waits one cycle for the gate, and a gate that never closes saves that
+cycle. Sign-off's design check allows the bench no reference inside ``dut``,
+and the mutants run on a flattened netlist, so the bench cannot watch the SRAM
+clock. It measures the cycle at the CHI port instead. At the start of the slots
+run the home node gives no data credits and holds every answer, the first to a
+line of stream 1, whose tracker entry keeps the scheduler clocked. Stream 2
+runs at exactly a third of the core clock, so every line crosses in the same
+number of core cycles, and writes six whole lines one at a time into the idle
+line store. Then the answers are released, so the lines wait for their data and
+hold the line store open, and six more lines follow. The pick runs every second
+cycle, so a line that is ready one cycle later is requested two cycles later at
+one parity and on time at the other. On the RTL the requests come 19 and 20
+core cycles after the last beat into the closed line store and 19 and 18 into
+the open one. With either mutant both cases give 18 and 19.
+
+Sign-off does not replace the other two, so they stay in its figure as
+survivors. Neither can change an output that the interface specifies:
+
+- Core time reset value. The time reaches the outputs only through
+  differences modulo 2^14. A partition stamps a line with the time it sees
+  plus BUDGET, and the scheduler compares a deadline with its copy of the time
+  (``now_q``) and two deadlines with each other. A core reset of at least
+  40 ns (Pauillac-IOCB interface, Resets) clears every open line, queued line,
+  offer and tracker entry and restarts the time with them, so every deadline
+  in use was stamped from the same run of the counter that it is compared
+  with. Another reset value adds one constant to every stamp and to the time,
+  and every slack and deadline difference stays the same, across the wrap too.
+  The one exception is ``now_q``, which resets to 0 and differs from the time
+  in the first cycle after the release. No line is offered in that cycle,
+  because the partitions' core sides leave reset on the same edge and offer
+  nothing before a line has been merged. The time is not shown in STATUS or at
+  any port, so no urgency, QoS, pick order or register read can differ.
+- Stream copy of the core reset. The copy gates ``awready`` and ``wready`` and
+  the stream side's view of the core state (``core_seen_run`` in
+  ``iocb_port_ctrl``). Both copies clear at once when ``rst_core_n`` falls, so
+  they differ only between the first and second stream edges after the release.
+  Under a core reset of at least 40 ns the core side reaches HALT within four
+  core cycles and leaves it no earlier than the third core edge after the
+  release. In that stream cycle the state synchronizer still shows what it took
+  at the last stream edge before the release, which with stream clocks of
+  100 MHz or faster lies well inside the reset, so it reads HALT in both.
+  ``core_seen_run`` is then low on both sides of the first edge, so the ready
+  flip-flops, the running flag and the request bit load the same values, and
+  the early copy only opens an AND gate whose other input, a ready flip-flop,
+  is low. From the second edge on both copies are high. The ``reset_alone``
+  check above passes with this mutant, as the argument predicts.
 
 Scan shift
 ~~~~~~~~~~
