@@ -146,17 +146,21 @@ check:
 	$(TOP_MAKE) synth
 	signoff run signoff/iocb.toml --early build/iocb/synth/synth.v --out $(CI_OUT)/early_iocb
 
-# Every level from a clean checkout to GDS, then sign-off of each level and
-# the project's own checks: the trunk and flat clock figures, flat timing, the
-# scan shift of every chain (and its broken-chain case) and the reset runs.
-# Each runs even when one before it fails, and the target fails if any did.
-# Its failures are the next work; signoff/pending lists what is open.
+# Every level from a clean checkout to GDS and its hand-off views, then
+# sign-off of each level and the project's own checks: the views' check, the
+# trunk and flat clock figures, flat timing, the scan shift of every chain
+# (and its broken-chain case) and the reset runs. Each runs even when one
+# before it fails, and the target fails if any did. Its failures are the next
+# work; signoff/pending lists what is open. SIGNOFF_FLAGS=--record renews
+# runs/signoff.csv from this run.
+SIGNOFF_FLAGS ?=
 signoff:
 	$(PORT_MAKE) route views
-	$(TOP_MAKE) route
+	$(TOP_MAKE) route views
 	@status=0; \
-	signoff run signoff/iocb_port.toml --out build/signoff/iocb_port || status=1; \
-	signoff run signoff/iocb.toml --out build/signoff/iocb || status=1; \
+	signoff run signoff/iocb_port.toml $(SIGNOFF_FLAGS) --out build/signoff/iocb_port || status=1; \
+	signoff run signoff/iocb.toml $(SIGNOFF_FLAGS) --out build/signoff/iocb || status=1; \
+	$(MAKE) --no-print-directory check-views check-views-broken || status=1; \
 	$(TOP_MAKE) clock-report || status=1; \
 	$(TOP_MAKE) flat-timing || status=1; \
 	$(MAKE) --no-print-directory scan-shift scan-shift-broken || status=1; \
