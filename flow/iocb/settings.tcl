@@ -123,11 +123,13 @@ set route_time_limit 1500
 # in hand (%), the buffer for drivers that have no stronger size, and the
 # most rounds of edits and routing. The router's extraction prices most nets
 # quickly, and sign-off read 351 ps on a pin that it had put under 288 ps, so
-# a fifth is kept in hand.
+# a fifth is kept in hand. Each round's rerouting leaves a few new nets over,
+# and three rounds left two pins at 325 and 350 ps in sign-off; five left
+# none.
 set eco_slew_limit 320
 set eco_slew_margin 20
 set eco_buffer BUFx6f_ASAP7_75t_R
-set eco_rounds 3
+set eco_rounds 5
 
 # Fill and GDS
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
