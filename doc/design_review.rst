@@ -143,10 +143,11 @@ Findings
        early in place of hold buffers.
      - the cell count at the first synthesis (``runs/``); the hold buffer count
        at the top after the clock tree.
-     - run, open: on the current layout the SRAM branch's single delay
-       buffer overshoots, so the SRAM clocks come about 14 ps after the line
-       store registers instead of 60 ps ahead, and the top takes 1,900 hold
-       buffers after the tree (1,200 in the first route with the lead)
+     - run, closed: the SRAM branch is now a repeated line with delay ahead
+       of each pair's buffer, trimmed on the routed layout, and the SRAMs
+       lead the earlier of their drivers by 57 to 85 ps. No hold buffer
+       stands at an SRAM input, and the top holds 2,227 hold buffers in all
+       (3,562, 709 at SRAM inputs, before; ``runs/iocb_trunk_latency.rst``)
    * - R2-1
      - A core reset alone clears the response path, so the B owed for a write
        whose beats were all taken is never sent and the client hangs. If the
@@ -188,3 +189,90 @@ Findings
        and the bench use two home nodes.
      - the message model with two home nodes; bench run ``credits``.
      - run, passes
+
+Trunk change
+------------
+
+The clock plan changed after the first signed-off layout: the trunk became a
+repeated line per half with the inner partitions' gates clocked about 75 ps
+before the outer ones, least-width wires, the regional gate first on each
+partition's clock pin, and an SRAM branch built the same way. The change was
+given with the requirements and the plan to a reviewer who had no part in it,
+with the measured figures of the routed layout. Each row is a case that the
+reviewer worked, with the answer from the design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 7 27 20 8
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - TR-1
+     - Partition leaves come 181 to 191 ps after their pins, so inner leaves
+       at 288 ps and the latest at 389 ps would span 101 ps, over the 100 ps
+       skew limit. The split also costs hold on paths between the top and
+       the outer partitions.
+     - high
+     - None to the trunk. The case adds the partition's standalone latency
+       to the gates, but in the flat layout the earliest register (an inner
+       partition's) reads 301.8 ps, since the pin's real edge is slower than
+       the ideal one of the partition's own run. The measured spread over
+       every ``clk_core`` register is 87.4 ps on sign-off's parasitics. The
+       skew is the spread of late arrivals at one corner, without the OCV
+       derate. Delaying the inner taps would spend gate latency to buy skew,
+       which the plan excludes. Hold across the split is repaired in the flow
+       and judged by sign-off at FF.
+     - ``scripts/clock_report.tcl`` (latest minus earliest register over
+       all of ``clk_core``); sign-off's hold at FF
+     - run, passes
+   * - TR-2
+     - The SRAM pair ``pair2`` leads its earlier driver by 57.4 ps, under the
+       60 ps that the specification aims at, and less still under OCV.
+     - medium
+     - The lead is set in steps of one delay buffer's threshold, and 57.4 ps
+       is the nearest step. The SRAM's 50 ps hold is judged with OCV by
+       sign-off at SS and FF.
+     - sign-off's hold on every SRAM input pin
+     - run, passes
+   * - TR-3
+     - The delay thresholds and the top's balance are chosen from SS
+       arrivals, and the trunk's wire delay does not shrink at FF as the
+       cells do, so hold at FF could fail where SS passes.
+     - medium
+     - The flow repairs hold at SS and FF together, and the routed ECO's hold
+       round reads both corners.
+     - sign-off's hold at FF in both modes; flat timing at FF
+     - run, passes
+   * - TR-4
+     - A scan chain from a top flop to an outer partition's flop would need
+       87 ps of hold in shift with no lockup latch.
+     - medium
+     - No chain crosses a level. Each partition's chains run between its own
+       scan ports, which the top wires to die pins, and the top's chains 32
+       to 39 hold top flops only.
+     - sign-off's hold in ``shift``; ``make scan-shift``
+     - run, passes
+   * - TR-5
+     - The specification said double spacing for the trunk, which is not the
+       rule routed.
+     - low
+     - Corrected to four times the least spacing (0.128 um).
+     - the specification's clocking section
+     - done
+   * - TR-6
+     - The least delay per micron falls at about 181 um on M6, not 190 um,
+       so the 184 um segment lies just above it.
+     - low
+     - Corrected. Its delay per micron is within 0.1% of the least.
+     - the specification's clocking section
+     - done
+   * - TR-7
+     - The trunk's budget table was not filled in.
+     - low
+     - Filled with the budget and the release run's figures.
+     - the specification's clocking section
+     - done

@@ -174,15 +174,19 @@ measures both on the placed layouts (``make floorplan-check``).
 =============  ============  ============  ============  ===========
 level          area (um2)    cells (um2)   macros (um2)  utilization
 =============  ============  ============  ============  ===========
-partition      7,695 (core)  4,507         none          58.6%
-top            49,010        5,943         12,449        37.5%
+partition      7,695 (core)  4,506         none          58.6%
+top            49,010        5,983         12,449        37.6%
 =============  ============  ============  ============  ===========
 
 The top misses its 52% target. With unturned SRAMs the band is 53 um high, and
 it runs the full length of the partition row, which the partitions fix at
-758 um. The top's own area is then about 49,000 um2, while its SRAMs and cells
-take about 18,300 um2. Turned SRAMs would lower the band by about 14 um, which
-lifts the top only to about 46%, and the specification keeps them unturned in
-any case, so the miss stands with this reason. After routing, with the clock
-trees, hold buffers and the slew ECO, the top's cells take 7,000 um2 (39.7%)
-and the partition's 4,737 um2 (62%).
+758 um. The top's own area is then the die's 115,610 um2 less eight
+partitions of 8,079 um2, or 49,010 um2, while its SRAMs (12,449 um2) and its
+placed cells (about 6,000 um2) take about 18,400 um2. At 52% they would need
+an own area of about 35,400 um2, which along the 758 um row means a band about
+18 um lower. Turned SRAMs would lower it by about 14 um and lift the top to
+about 48%, still short. The specification keeps them unturned, so the miss
+stands with this reason. The figures above are from the placed layouts of the
+release run. After routing, with the clock trees, hold buffers and the slew
+ECO, the top's cells take 6,172 um2 (38.0%) and the partition's 4,697 um2
+(61%).

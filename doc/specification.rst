@@ -276,18 +276,94 @@ Clocks
 ------
 
 ``clk_core`` enters on the north edge at the centre. A planned trunk runs east
-and west along the top band on M6 and M7 at double width and spacing and ends at
-ten regional gates: one inside each partition beside its ``clk_core`` pin on
-the partition's north edge, and the line store and scheduler gates at the band
-centre. Each gate is at most 200 ps from the root.
+and west from the pin on M6 and M7 and ends at ten regional gates: one inside
+each partition at its ``clk_core`` pin, and the line store and scheduler gates
+at the band centre. Each gate must be at most 200 ps from the root, measured
+on sign-off's parasitics, and we aim at 185 ps.
 
-The trunk has two levels of buffers. The root buffer stands in the strip
-between the partitions and the SRAMs, straight below the pin, and drives the
-three band centre taps (the ungated top registers and the two top gates) and a
-branch buffer over the middle of each half of the partition row. Each branch
-buffer drives the ``clk_core`` pins of its four partitions. The top's regions
-are then delayed until their leaves match the partitions' leaves, and the SRAM
-clocks come off the line store gate on a branch of their own.
+Trunk
+~~~~~
+
+The pin drives three SLVT buffers right under it: a BUFx24 for each half of
+the partition row (``clock_trunk_west``, ``clock_trunk_east``) and a BUFx16f
+for the band centre taps. A half's buffer drives a line down to the strip
+between the partitions and the SRAMs and along the strip to the shared channel
+of the nearer pair of partitions. There ``clock_tap_port23`` (or ``45``), a
+BUFx16f, drives the two partitions' ``clk_core`` pins, and a BUFx24 repeater
+drives the line on to the outer pair's channel, where ``clock_tap_port01`` (or
+``67``) drives that pair's pins. A partition's ``clk_core`` pin sits at the end
+of its north edge next to the pair's channel, and inside the partition the pin
+drives the regional gate and the ungated branch with no buffer ahead of them.
+
+The inner pairs' gates are clocked about 75 ps before the outer pairs'. We do
+not lengthen their branches to match, because that only moves the outer gates
+no earlier and the inner ones later. The difference is spent from the skew
+budget of the registers, and each top region is balanced below its gate to the
+mean of the partitions' leaves.
+
+The trunk keeps the least width of M6 and M7 (0.032 um), since the kit's
+extraction rules have no other width, with four times the least spacing
+(0.128 um). A wider wire is read
+by the rules at the least width's resistance, which made sign-off's clock 25 to
+30 ps later at the partitions than the router's in the earlier trunk. At the
+least width both extractions read 11.9 ohm/um on M6 (12.5 on M7), and the
+routed lines carry about 0.16 fF/um.
+
+The repeater spacing follows from the wire and the buffer. A BUFx24 SLVT at SS
+has about 21 ps of intrinsic delay (t0), 0.24 kohm of output resistance (Rd)
+and 2.3 fF of input capacitance (Cin). A segment of length L driven by it and
+ending in the next one takes about
+
+  t(L) = t0 + Rd (c L + Cin) + 0.69 r L (c L / 2 + Cin)
+
+with r and c per micron. The delay per micron is least where
+t0 + Rd Cin = 0.35 r c L\ :sup:`2`, which is about 180 um on M6, and the slew
+at the end of such a segment (about 80 ps) already slows the next stage. The
+row's geometry gives each half two segments near that length: 157 um from the
+pin to the inner pair (52 um down and 105 um along the strip) and 184 um on to
+the outer pair, whose delay per micron is within 0.1% of the least. A second repeater halfway along the outer segment was tried at
+placement and made the outer gates 11 ps later, since its own delay outweighs
+the wire delay that it saves. With the half buffers in the strip instead of
+under the pin, the pin's own driver took 38 ps to reach them across 52 um, and
+the outer gates came 14 ps later.
+
+The budget takes each buffer stage at 30 ps (a BUFx24 or BUFx16f SLVT at SS
+driving about 30 fF from a 100 ps edge, on its effective load) and each line at
+its full Elmore delay, r L (c L / 2 + Cin), with 0.16 fF/um. The routed figures
+are late arrivals of the release run, on sign-off's parasitics with the
+router's beside them.
+
+==================================  ===========  ===========  ==============  ==============
+segment                             length (um)  budget (ps)  sign-off (ps)   router (ps)
+==================================  ===========  ===========  ==============  ==============
+SoC driver and pin net              2            16           16.1            16.3
+half buffer (BUFx24)                             30           29.6            29.5
+line to the inner pair              157          28           30.8            28.7
+inner pair buffer (BUFx16f)                      30           29.7
+stub, pin and gate, inner           6            2            1.7
+inner gate                                       106          107.1           106.4
+repeater (BUFx24)                                35           37.1            36.7
+line to the outer pair              184          37           37.3            34.9
+outer pair buffer (BUFx16f)                      30           30.9            30.6
+stub, pin and gate, outer           6            2            1.6             1.6
+outer gate                                       178          183.4           178.2
+==================================  ===========  ===========  ==============  ==============
+
+The inner rows are read on ``u_port5`` and the outer ones on ``u_port0``. The
+router's report gives the stages of the latest gate only, so its inner stages
+are not listed.
+
+The band centre taps feed the ungated top registers and the two top gates.
+Below each top gate, and below the ungated tap, delay buffers stand ahead of
+the region's tree until its registers' mean arrival matches the partitions'
+leaves. The SRAM clocks come off the line store gate on a branch of their own,
+built like the trunk: a buffer for each half beside the gate, a line along the
+SRAM row to the inner pair's pin channel, a buffer there for the pair and a
+repeater to the outer pair. Each SRAM's inputs come from the line store
+registers and from its stream's partition, so each pair of SRAMs must lead the
+earlier of the two by 60 ps. Delay buffers ahead of each pair's buffer are set
+from the placed estimates, and the routed ECO then chooses each one's
+threshold (SLVT, LVT or RVT, one footprint) from the routed arrivals.
 
 ================  ===================================  ======================
 gate              enable (registered, reset to 1)      behind it

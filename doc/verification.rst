@@ -174,7 +174,8 @@ plusargs                  drives and checks                             findings
                           four times; data credits withheld until 15
                           or more lines wait for their data, twice;
                           then DBIDResp in 3 cycles and Comp in 40 to
-                          60
+                          60; stream 2 lines into an idle and into an
+                          open line store, to time the gate's wake-up
 ``+test=errors``          AWSIZE 3 and 5, FIXED and WRAP, an unaligned
                           address, plane 3, partial strobes, 1 and 256
                           beats, WLAST low, W before AW, the limit of
@@ -207,8 +208,9 @@ plusargs                  drives and checks                             findings
                           waiting across it, core reset with an APB
                           write in the first cycle after, APB reset,
                           APB reset during a copy with a write in the
-                          first cycle after; all at their minimum
-                          lengths
+                          first cycle after, core reset with AW and
+                          the first W beat held on every stream; all
+                          at their minimum lengths
 ``+test=reset_sweep``     a stream reset, a core reset and all resets   DR-2, DR-3
                           together, each asserted at 16 offsets 1.53
                           ns apart after a beat is taken, across the
