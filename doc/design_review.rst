@@ -219,9 +219,9 @@ reviewer worked, with the answer from the design.
      - high
      - None to the trunk. The case adds the partition's standalone latency
        to the gates, but in the flat layout the earliest register (an inner
-       partition's) reads 301.8 ps, since the pin's real edge is slower than
+       partition's) reads 301.9 ps, since the pin's real edge is slower than
        the ideal one of the partition's own run. The measured spread over
-       every ``clk_core`` register is 87.4 ps on sign-off's parasitics. The
+       every ``clk_core`` register is 87.3 ps on sign-off's parasitics. The
        skew is the spread of late arrivals at one corner, without the OCV
        derate. Delaying the inner taps would spend gate latency to buy skew,
        which the plan excludes. Hold across the split is repaired in the flow
@@ -230,10 +230,10 @@ reviewer worked, with the answer from the design.
        all of ``clk_core``); sign-off's hold at FF
      - run, passes
    * - TR-2
-     - The SRAM pair ``pair2`` leads its earlier driver by 57.4 ps, under the
+     - The SRAM pair ``pair2`` leads its earlier driver by 57.5 ps, under the
        60 ps that the specification aims at, and less still under OCV.
      - medium
-     - The lead is set in steps of one delay buffer's threshold, and 57.4 ps
+     - The lead is set in steps of one delay buffer's threshold, and 57.5 ps
        is the nearest step. The SRAM's 50 ps hold is judged with OCV by
        sign-off at SS and FF.
      - sign-off's hold on every SRAM input pin

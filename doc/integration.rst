@@ -8,9 +8,13 @@ in a band above them, the deadline commit scheduler and the CHI request node.
 The SoC carries two copies, one on the camera side and one on the display
 side, and each is hardened from the same views.
 
-The figures below were measured on the routed layouts of the release run of
-both levels, at SS (0.63 V, 100 C) with the constraints' 5% derates, and
-timed flat across the top and its partitions. Clock figures are late
+The figures below were measured at SS (0.63 V, 100 C) with the constraints'
+5% derates, timed flat across the top and its partitions. The trunk latency
+table and the ``clk_core`` span and insertion come from the release run (see
+the README's Release section). The other clock and gate enable figures were
+read on the layout of commit 680fea9, which differs from the release only in
+the last two rounds of the slew ECO, away from every clock net, and they
+agree with the release run's to 0.1 ps where both were measured. Clock figures are late
 arrivals of the rising edge, counted from the die's clock pin.
 
 What the SoC must provide
@@ -173,7 +177,7 @@ driver of another strength moves every figure of its clock by the difference.
 ================  =========  =====================  =====================
 clock             registers  sign-off (ps)          router (ps)
 ================  =========  =====================  =====================
-``clk_core``      45,676     301.8 to 389.3         300.4 to 384.3
+``clk_core``      45,676     301.9 to 389.2         300.4 to 384.3
 ``clk_strm0``     2,132      164.2 to 169.4         165.7 to 171.3
 ``clk_strm1``     2,132      163.5 to 168.6         160.6 to 166.3
 ``clk_strm2``     2,132      166.1 to 171.3         163.1 to 168.7
@@ -185,8 +189,8 @@ clock             registers  sign-off (ps)          router (ps)
 ``pclk``          312        117.6 to 122.0         116.4 to 120.7
 ================  =========  =====================  =====================
 
-``clk_core``'s registers span 87.4 ps (83.9 ps on the router's parasitics)
-against a limit of 100 ps, and its latest register stands at 389.3 ps against
+``clk_core``'s registers span 87.3 ps (83.9 ps on the router's parasitics)
+against a limit of 100 ps, and its latest register stands at 389.2 ps against
 600 ps. Of them, 96.3% are behind a regional gate, and SLVT cells are 1.2% of
 all cells. Each stream clock spans 5.2 ps (5.6 ps on the router's). The
 eight SRAM clock pins are clocked between 229.6 and 244.6 ps, ahead of the
@@ -209,10 +213,10 @@ regional gate                             sign-off (ps)  router (ps)
 ``u_gate_ctrl.u_gate_store.u_icg``        59.0           59.3
 ``u_port0/u_gate.u_icg``                  183.4          178.2
 ``u_port1/u_gate.u_icg``                  183.3          178.1
-``u_port2/u_gate.u_icg``                  107.6          105.3
+``u_port2/u_gate.u_icg``                  107.6          105.4
 ``u_port3/u_gate.u_icg``                  107.5          105.2
-``u_port4/u_gate.u_icg``                  107.2          106.4
-``u_port5/u_gate.u_icg``                  107.1          106.4
+``u_port4/u_gate.u_icg``                  107.2          106.5
+``u_port5/u_gate.u_icg``                  107.2          106.4
 ``u_port6/u_gate.u_icg``                  178.9          171.4
 ``u_port7/u_gate.u_icg``                  178.8          171.3
 ========================================  =============  ===========
@@ -255,9 +259,8 @@ setup 48.4 ps and the uncertainty 33.3 ps, which leaves about 747 ps. The timer 
 the routed layout. The top's two gates lose more (276 ps), because the top's
 ungated tap carries the delay buffers that bring its leaves to the
 partitions' mean, and still keep 652 ps. The enable paths are therefore far
-from the worst paths of the block, which the flow's own timing of the
-release layout puts at +99.5 ps for setup and +8.8 ps for hold. Sign-off's
-timing of the release layout is not part of these notes.
+from the worst paths of the block, which sign-off's timing of the release
+layout puts at +118.8 ps for setup (SS) and +8.8 ps for hold (FF).
 
 Scan chains
 -----------
@@ -307,14 +310,13 @@ grid.
 level           share   measured           layout
 ==============  ======  =================  ==================================
 partition       1.0%    0.12% VDD,         the release partition, sign-off's
-                        0.11% VSS          grid check
-top             2.0%    1.91% VDD,         the top layout before the release
-                        1.71% VSS          run, with the same grid and bumps
+                        0.11% VSS          ir check
+top             2.0%    1.91% VDD,         the release top, sign-off's ir
+                        1.71% VSS          check
 ==============  ======  =================  ==================================
 
-The top's drop on the release layout has not been measured yet. The top
-uses 1.91% of its 2.0% on the earlier layout, so it has little room for a
-sparser bump map than the one below.
+The top uses 1.91% of its 2.0%, so it has little room for a sparser bump map
+than the one below.
 
 Bump plan
 ~~~~~~~~~
@@ -342,7 +344,7 @@ the grid. The extra strap pairs over the SRAMs carry no pads in this plan.
 Each partition draws what its own power report gives (9.2 mW in the
 sustained workload, with the home node answering with CompDBIDResp), and each
 active SRAM is taken at 3 mW. Sign-off's power check read 128.5 mW for the
-whole block on the same earlier top layout. The SoC must deliver the supply
+whole block on the release layout. The SoC must deliver the supply
 at the pads within its own drop budget, since the block's 3% starts there.
 
 Hand-off views
@@ -440,7 +442,7 @@ Known limitations
   any, they touch.
 - **Inner partitions are clocked early.** The gates of the inner pairs
   (``u_port2`` to ``u_port5``) are clocked 71 to 76 ps before those of the outer
-  pairs (107.1 to 107.6 ps against 178.8 to 183.4 ps). The difference is spent
-  from the registers' skew budget, which is why ``clk_core`` spans 87.4 ps of
+  pairs (107.2 to 107.6 ps against 178.8 to 183.4 ps). The difference is spent
+  from the registers' skew budget, which is why ``clk_core`` spans 87.3 ps of
   its 100 ps. Lengthening the inner branches to match would only make the
   inner gates later without making the outer ones earlier.

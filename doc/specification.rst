@@ -333,25 +333,24 @@ its full Elmore delay, r L (c L / 2 + Cin), with 0.16 fF/um. The routed figures
 are late arrivals of the release run, on sign-off's parasitics with the
 router's beside them.
 
-==================================  ===========  ===========  ==============  ==============
-segment                             length (um)  budget (ps)  sign-off (ps)   router (ps)
-==================================  ===========  ===========  ==============  ==============
-SoC driver and pin net              2            16           16.1            16.3
-half buffer (BUFx24)                             30           29.6            29.5
-line to the inner pair              157          28           30.8            28.7
-inner pair buffer (BUFx16f)                      30           29.7
-stub, pin and gate, inner           6            2            1.7
-inner gate                                       106          107.1           106.4
-repeater (BUFx24)                                35           37.1            36.7
-line to the outer pair              184          37           37.3            34.9
-outer pair buffer (BUFx16f)                      30           30.9            30.6
-stub, pin and gate, outer           6            2            1.6             1.6
-outer gate                                       178          183.4           178.2
-==================================  ===========  ===========  ==============  ==============
+==================================  ======  ======  =============  =============  =============
+segment                             um      budget  ``u_port5``,   ``u_port0``,   ``u_port0``,
+                                                    sign-off       sign-off       router
+==================================  ======  ======  =============  =============  =============
+SoC driver and pin net              2       16      16.1           16.1           16.3
+half buffer (BUFx24)                        30      29.4           29.6           29.5
+line to the inner pair              157     28      30.2           30.7           28.7
+inner pair buffer (BUFx16f)                 30      29.7
+repeater (BUFx24)                           35                     37.1           36.7
+line to the outer pair              184     37                     37.3           34.9
+outer pair buffer (BUFx16f)                 30                     30.9           30.6
+stub, pin and gate                  6       2       1.8            1.7            1.6
+gate                                        106,    107.2          183.4          178.2
+                                            178
+==================================  ======  ======  =============  =============  =============
 
-The inner rows are read on ``u_port5`` and the outer ones on ``u_port0``. The
-router's report gives the stages of the latest gate only, so its inner stages
-are not listed.
+Times are in ps. ``u_port5`` is an inner partition and ``u_port0`` an outer
+one. The router's report gives the stages of the latest gate only.
 
 The band centre taps feed the ungated top registers and the two top gates.
 Below each top gate, and below the ungated tap, delay buffers stand ahead of

@@ -20,7 +20,17 @@ top, first route           final      +16.3   0     -98.4    188       102  7,06
 port, pin hold, 5:1 shape  signed     +5.1    0     +11.7    0         0    4,737      ``iocb_port_second_route.rst``
 top, second route          signed     +75.4   0     +9.7     0         0    6,485      ``iocb_second_route.rst``
 top, clean rebuild         signed     +87.0   0     +7.9     0         0    6,253      ``iocb_second_route.rst``
+port, clock pin at corner  final      +10.8   0     +9.4     2         0    4,697      ``iocb_trunk_latency.rst``
+top, repeated trunk        final      +103.5  0     +8.8     n/a       0    6,172      ``iocb_trunk_latency.rst``
+first release run          final      +118.8  0     +8.8     43        0    6,185      ``release_1_0.rst``
+release 1.0                signed     +118.8  0     +8.8     43        0    6,185      ``release_1_0.rst``
 =========================  =========  ======  ====  =======  ========  ===  =========  ==============================
+
+From the partition's corner clock pin on, overflow is the global router's
+last count in tracks, which detailed routing then cleared. The first release
+run failed only the top's slew check (``release_1_0.rst``), and the top with
+double-spaced trunk wires failed only ``levels``, which read a partition
+report that was then out of date.
 
 ``signoff.csv`` holds the figures of the last recorded sign-off run of each
 level, which sign-off's record check compares against.

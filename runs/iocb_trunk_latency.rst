@@ -91,15 +91,15 @@ gate                      before (sign-off)  after (sign-off / router)
 scheduler                 104.1              58.9 / 59.3
 line store                77.6               59.0 / 59.3
 ``u_port0``, ``u_port1``  230.2, 230.8       183.4 / 178.2, 183.3 / 178.1
-``u_port2``, ``u_port3``  247.9, 247.9       107.6 / 105.3, 107.5 / 105.2
-``u_port4``, ``u_port5``  238.8, 238.0       107.2 / 106.4, 107.1 / 106.4
+``u_port2``, ``u_port3``  247.9, 247.9       107.6 / 105.4, 107.5 / 105.2
+``u_port4``, ``u_port5``  238.8, 238.0       107.2 / 106.5, 107.2 / 106.4
 ``u_port6``, ``u_port7``  239.0, 237.8       178.9 / 171.4, 178.8 / 171.3
 ========================  =================  =========================
 
 The two extractions now differ by at most 7.5 ps at a gate, where they
 differed by 22 to 32 ps. The latest gate's stages are in the specification's
 clocking section. Flat across both levels on sign-off's parasitics, insertion
-is 389.3 ps (443.9 before) and skew 87.4 ps (84.7 before), both within their
+is 389.2 ps (443.9 before) and skew 87.3 ps (84.7 before), both within their
 limits. The skew is now spent mostly on the inner pairs' earlier gates.
 
 ========================================  =======  =======
@@ -108,7 +108,7 @@ top                                       before   after
 SRAM lead over their drivers (ps)         -14      57 to 85
 hold buffers                              3,562    2,227
 hold buffers right at an SRAM input       709      0
-top logic cells                           45,572   45,003
+top logic cells                           45,572   45,004
 ========================================  =======  =======
 
 Setup into the SRAMs with the lead was read at SS in the top's sign-off, which
