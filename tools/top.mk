@@ -18,7 +18,7 @@ $(NETLIST): tools/synth.tcl $(SDC_FUNC) $(wildcard rtl/*.sv)
 
 # Stages, each a session that starts from the one before
 define top_stage
-$(RESULTS_DIR)/$(1).odb: $(2) flow/iocb/$(1).tcl flow/iocb/settings.tcl flow/iocb/platform.tcl
+$(RESULTS_DIR)/$(1).odb: $(2) flow/iocb/$(1).tcl flow/iocb/settings.tcl flow/iocb/platform.tcl flow/spares.tcl flow/unloaded.tcl
 	mkdir -p $(RESULTS_DIR)/logs
 	$(LAYPNR) -log $(RESULTS_DIR)/logs/$(1).log flow/iocb/$(1).tcl
 endef
@@ -103,3 +103,24 @@ flat-timing:
 	  done; \
 	done
 	$(FLAT_TIMING) -log $(FLAT_TIMING_DIR)/table.log scripts/flat_timing.tcl
+
+# Port arcs of each level's timing views against flat timing of the same
+# paths, each level and corner in a session of its own, then their table.
+# A flat session reads the paths of the view sessions of its corner.
+VIEW_ARCS_DIR ?= build/view_arcs
+VIEW_ARCS_THREADS ?= 2
+VIEW_ARCS := TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(FLAT_TOP_SPEF) \
+  PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) PARTITION_SPEF=$(FLAT_PARTITION_SPEF) \
+  PARTITION_VIEWS=$(IOCB_PORT_VIEWS) TOP_VIEWS=$(TOP_VIEWS) VIEW_ARCS_DIR=$(VIEW_ARCS_DIR) \
+  laypnr -threads $(VIEW_ARCS_THREADS) -no_init -no_splash -exit
+.PHONY: view-arcs
+view-arcs:
+	mkdir -p $(VIEW_ARCS_DIR)
+	rm -f $(VIEW_ARCS_DIR)/*.result
+	for corner in SS FF; do \
+	  for session in partition top flat; do \
+	    SESSION=$$session CORNER=$$corner $(VIEW_ARCS) -log $(VIEW_ARCS_DIR)/$$session.$$corner.log \
+	      scripts/view_arcs.tcl || exit 1; \
+	  done; \
+	done
+	$(VIEW_ARCS) -log $(VIEW_ARCS_DIR)/table.log scripts/view_arcs.tcl
