@@ -80,4 +80,9 @@ foreach keepout [$block getBlockages] {
   odb::dbBlockage_destroy $keepout
 }
 
+# Spare cells
+source flow/spares.tcl
+place_spares $::env(SPARE_REGIONS) $::env(SPARE_CELLS) $::env(SPARE_FLOP) $::env(SPARE_TIE) \
+  $::env(SPARE_RADIUS) $::env(RESULTS_DIR)/reports/spares.txt
+
 save_stage 5_global_place

@@ -6,7 +6,7 @@ export RESULTS_DIR = build/iocb
 export NETLIST = build/iocb/synth/synth.v
 export SDC_FUNC = constraints/iocb.func.sdc
 export SDC_SHIFT = constraints/iocb.shift.sdc
-export THREADS = 4
+export THREADS = 8
 
 # The partition's abstract and slow-corner timing view
 export IOCB_PORT_VIEWS = build/iocb_port/views

@@ -82,6 +82,20 @@ export MIN_CLOCK_ROUTING_LAYER = M4
 export MAX_SUPPLY_LAYER = M5
 export PORT_BUFFER = BUFx2_ASAP7_75t_R
 
+# Spare cells
+# Groups for metal-only fixes go where fixes are likely: the FIFO's read
+# side, the beat merge and the line queue. Every cell of those regions has a
+# group within 20 um after global placement, which leaves room for the
+# detailed placer's moves under the 25 um that the fixes assume. The kit has
+# no 2:1 mux, so AO22 with one of the inverters serves as one.
+export SPARE_REGIONS = fifo_read:fanin:u_fifo.read_ fifo_read:fanin:u_fifo.u_write_sync. \
+  fifo_read:fanout:u_fifo.entry_q merge:fanin:u_merge. queue:fanin:u_queue.
+export SPARE_CELLS = INVx1_ASAP7_75t_R INVx1_ASAP7_75t_R NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R \
+  XOR2x1_ASAP7_75t_R AOI21x1_ASAP7_75t_R OAI21x1_ASAP7_75t_R AO22x1_ASAP7_75t_R
+export SPARE_FLOP = DFFHQNx1_ASAP7_75t_L
+export SPARE_TIE = TIELOx1_ASAP7_75t_R
+export SPARE_RADIUS = 20
+
 # Clock trees
 # From here on every stage times and repairs at the slow and the fast corner.
 # Clock wires are estimated as M5 (19 ohm/um) in place of the platform's

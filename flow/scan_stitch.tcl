@@ -170,5 +170,8 @@ while {1} {
 [lindex $loads 0] connect $port_net
 puts "scan_stitch: scan_en tree of $level levels"
 
+source flow/unloaded.tcl
+remove_unloaded_buffers
+
 global_connect
 save_stage 6_scan_stitch

@@ -12,6 +12,8 @@ import sys
 import time
 
 SCAN_FLOP = re.compile(r"^SDF[HL]x\w*_ASAP7_75t_\w+$")
+PLAIN_FLOP = re.compile(r"^(DFF\w*|DHL\w*|DLL\w*)_ASAP7_75t_\w+$")
+RESET_FLOP = re.compile(r"^DFFASRHQN\w*_ASAP7_75t_\w+$")
 BUFFER = re.compile(r"^(BUFx\w*|HB\dxp\d+)_ASAP7_75t_\w+$")
 INVERTER = re.compile(r"^(INVx|CKINVDCx)\w*_ASAP7_75t_\w+$")
 CLOCK_GATE = re.compile(r"^ICG\w*_ASAP7_75t_\w+$")
@@ -377,6 +379,15 @@ class Design:
             elif SCAN_FLOP.match(cell):
                 yield scope + (number,)
 
+    def plain_flops(self, scope=()):
+        """Flops without a scan input, as (name, leaf name, cell)."""
+        module = self.module_of(scope)
+        for number, (cell, name, pins) in enumerate(module.instances):
+            if cell in self.modules:
+                yield from self.plain_flops(scope + (number,))
+            elif PLAIN_FLOP.match(cell):
+                yield self.name_of(scope + (number,)), name.replace("\\", ""), cell
+
     def trace(self, chain):
         """Flops that the netlist connects from scan_in[chain], and where the chain ends."""
         flops, visited, inverted = [], set(), 0
@@ -545,7 +556,25 @@ def structure(design, chains):
     unknown = sorted(set(listed_chain) - set(flops))
     if unknown:
         coverage.append("%d listed flops are no scan flops of the netlist (first %s)" % (len(unknown), unknown[0]))
-    return faults, coverage, len(flops), clocks
+
+    # Flops outside the chains
+    # Spare flops are kept free for metal-only fixes, and the reset
+    # synchronizers have an asynchronous clear and no scan twin. Any other
+    # flop without a scan input is a fault.
+    spare, reset, other = 0, 0, []
+    for name, leaf, cell in design.plain_flops():
+        if leaf.startswith("spare_"):
+            spare += 1
+        elif RESET_FLOP.match(cell):
+            reset += 1
+        else:
+            other.append(name)
+    outside = "flops outside the chains: %d spare flops (spare_*, kept free for metal-only fixes), " \
+              "%d reset synchronizer flops (asynchronous clear, no scan twin)" % (spare, reset)
+    if other:
+        coverage.append("%d flops without a scan input that are neither spares nor reset synchronizers (first %s)"
+                        % (len(other), other[0]))
+    return faults, coverage, len(flops), clocks, outside
 
 
 # Testbench
@@ -639,7 +668,7 @@ def prepare(options):
     port_list = read_chain_list(copies["iocb_port_chains"])
     top_list = read_chain_list(copies["iocb_chains"]) if options.level == "iocb" else {}
     chains = expected_chains(design, options.level, port_list, top_list)
-    faults, coverage, flop_count, clocks = structure(design, chains)
+    faults, coverage, flop_count, clocks, outside = structure(design, chains)
     clocks.update(chain["clock"] for chain in chains.values())
     clocks &= set(design.modules[options.level].ports)
 
@@ -658,7 +687,7 @@ def prepare(options):
         handle.write("\n".join(sources) + "\n")
 
     plan = {"level": options.level, "start": start, "inputs": count, "cycles": cycles, "flops": flop_count,
-            "coverage": coverage, "clocks": sorted(clocks),
+            "coverage": coverage, "outside": outside, "clocks": sorted(clocks),
             "chains": {str(number): {"clock": chains.get(number, {}).get("clock", "none"),
                                      "length": chains.get(number, {}).get("length", 0),
                                      "faults": faults[number]}
@@ -745,6 +774,7 @@ def check(options):
         print("chain %2d  %-10s %5d  %s" % (number, chain["clock"], length,
                                             "FAIL: " + "; ".join(faults) if faults else "PASS"))
     print("scan flops %d, %s" % (plan["flops"], "; ".join(plan["coverage"]) or "each in exactly one chain"))
+    print(plan["outside"])
     failed |= bool(plan["coverage"])
     for problem in problems:
         print(problem)

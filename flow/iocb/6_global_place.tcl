@@ -104,4 +104,8 @@ foreach gate [get_cells -filter "ref_name =~ ICG*"] {
 
 global_placement -timing_driven -routability_driven -density $place_density
 
+# Spare cells
+source $repo/flow/spares.tcl
+place_spares $spare_regions $spare_cells $spare_flop $spare_tie $spare_radius $build/reports/spares.txt
+
 save_stage 6_global_place

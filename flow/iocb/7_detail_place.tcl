@@ -168,6 +168,9 @@ while {1} {
 }
 [lindex $loads 0] connect $port_net
 puts "scan stitch: scan_en tree of $level levels"
+
+source $repo/flow/unloaded.tcl
+remove_unloaded_buffers
 global_connect
 
 # Port buffers

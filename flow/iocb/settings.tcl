@@ -69,6 +69,29 @@ set root_clearance 3.0
 set port_buffer BUFx2_ASAP7_75t_R
 set place_density 0.60
 
+# Spare cells
+# Groups for metal-only fixes stand by the commit scheduler's pick and
+# conflict logic, the tracker, the CHI request and data builders, the APB
+# register file and the line store's control (its registers and the cones
+# into each SRAM's enable and address). Each cell of those regions has a
+# group within the radius (um) after global placement.
+set spare_regions {
+  sched:fanin:u_commit.u_sched.
+  tracker:fanin:u_commit.u_tracker.
+  chi:fanin:u_commit.u_chi_link.
+  chi:fanin:u_commit.u_read_path.
+  regs:fanin:u_apb_regs.
+  store:fanin:u_line_store.read_pending_q
+  store:fanin:u_line_store.last_tag_q
+  store:fanin:u_line_store.collect_q
+  store:fanin:u_ram:ce_in|we_in|addr_in*
+}
+set spare_cells {INVx1_ASAP7_75t_R INVx1_ASAP7_75t_R NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R
+  XOR2x1_ASAP7_75t_R AOI21x1_ASAP7_75t_R OAI21x1_ASAP7_75t_R AO22x1_ASAP7_75t_R}
+set spare_flop DFFHQNx1_ASAP7_75t_L
+set spare_tie TIELOx1_ASAP7_75t_R
+set spare_radius 20
+
 # Clock trunk
 # The trunk's nets keep to M6 and M7 at the least width, with four times
 # the least spacing. Against double spacing that took 13 to 20 ps off the
