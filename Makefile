@@ -26,9 +26,14 @@ help:
 	@echo "top-place    top: synthesis with the partition as a black box, floorplan, placement"
 	@echo "place        both levels through placement"
 	@echo "views        hand-off views of both levels from a clean checkout, and their checks"
-	@echo "check-views  hold each level's LEF, Liberty views and GDS to its final netlist"
+	@echo "check-views  hold each level's LEF, Liberty views and GDS to its final netlist,"
+	@echo "             and its SDC views to the constraints as sign-off reads them"
+	@echo "sdc-views    plain SDC of every level and mode at SS and FF, resolved on the routed layouts"
 	@echo "early        sign-off's early checks of both levels"
 	@echo "scan-shift   shift through every chain of both levels' final netlists"
+	@echo "check-spares spare cell groups of both levels against their regions"
+	@echo "top-cells    the routed top's cells by origin (doc/top_cells.rst)"
+	@echo "view-arcs    port arcs of the Liberty views against flat timing"
 	@echo "power-sources  bump points of the top's sign-off from its routed grid"
 	@echo "signoff      every level to GDS, whole sign-off runs and the project's own checks"
 	@echo "check        what CI runs: sign-off of the bench, the partition flow through"
@@ -58,7 +63,9 @@ port-views: port-place
 # abstract and a Liberty view a corner. Our own checks close the target.
 views: port-views
 	$(PORT_MAKE) route
+	$(MAKE) --no-print-directory port-sdc-views-all
 	$(TOP_MAKE) route views
+	$(MAKE) --no-print-directory top-sdc-views-all
 	$(MAKE) --no-print-directory check-views check-views-broken
 
 # Checks of the hand-off views
@@ -85,10 +92,100 @@ check-views:
 	@status=0; \
 	$(PYTHON_EXE) scripts/check_views.py $(PORT_VIEWS_CHECKED) || status=1; \
 	$(PYTHON_EXE) scripts/check_views.py $(TOP_VIEWS_CHECKED) || status=1; \
+	$(MAKE) --no-print-directory check-sdc-views-all || status=1; \
 	exit $$status
 
 check-views-broken:
-	$(PYTHON_EXE) tests/cases/views_broken.py --out $(VIEWS_BROKEN_DIR) $(PORT_VIEWS_CHECKED)
+	@status=0; \
+	$(PYTHON_EXE) tests/cases/views_broken.py --out $(VIEWS_BROKEN_DIR) $(PORT_VIEWS_CHECKED) || status=1; \
+	$(PYTHON_EXE) tests/cases/sdc_views_broken.py --out $(VIEWS_BROKEN_DIR)/sdc \
+	  --view $(PORT_SDC_VIEWS)/iocb_port.func.sdc $(PORT_SDC_CHECKED) || status=1; \
+	exit $$status
+
+# SDC views
+# Each mode's SDC is read through sign-off's helper on the level's routed
+# netlist and SPEF at one corner and written out as plain SDC, every port
+# budget against a register clock pin of that layout, for a timer that has
+# no helper. The session knows the macros from their abstracts, as
+# sign-off's does. The check reads each view in a plain timer session and
+# compares it with the source read through the helper in a session of its
+# own. The partition's hold budgets take back the mean clock arrival, which
+# differs by corner, so there is a view for SS and one for FF
+# (views/sdc_ss, views/sdc_ff). SDC_VIEW_CORNER sets the corner of the
+# targets without -all, and PORT_SDC_VIEWS and TOP_SDC_VIEWS move their views.
+.PHONY: sdc-views port-sdc-views top-sdc-views check-sdc-views \
+  port-sdc-views-all top-sdc-views-all check-sdc-views-all
+SDC_VIEW_CORNERS := SS FF
+SDC_VIEW_CORNER ?= SS
+PORT_SDC_VIEWS ?= $(PORT_RESULTS)/views/sdc_$(CORNER_VIEW)
+TOP_SDC_VIEWS ?= $(TOP_RESULTS)/views/sdc_$(CORNER_VIEW)
+SDC_VIEWS_WORK ?= build/sdc_views/work_$(CORNER_VIEW)
+SDC_VIEW_MODES := func shift
+comma := ,
+PORT_FLOW_VALUE = $(shell MAKEFLAGS= $(MAKE) -s --no-print-directory -f flow/iocb_port.mk \
+  --eval 'flow-value: ; @echo $(1)' flow-value)
+CORNER_CELL_LIBS = $(call PORT_FLOW_VALUE,$$(call corner_libs$(comma)$(SDC_VIEW_CORNER)))
+CORNER_VIEW = $(shell echo $(SDC_VIEW_CORNER) | tr A-Z a-z)
+CELL_ABSTRACTS = $(call PORT_FLOW_VALUE,$$(TECH_LEF) $$(CELL_LEFS))
+PORT_SDC_LIBS = $(CORNER_CELL_LIBS)
+PORT_SDC_LEFS = $(CELL_ABSTRACTS)
+TOP_SDC_LIBS = $(CORNER_CELL_LIBS) $(PORT_RESULTS)/views/iocb_port_$(CORNER_VIEW).lib \
+  $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_64x256.lib
+TOP_SDC_LEFS = $(CELL_ABSTRACTS) $(PORT_RESULTS)/views/iocb_port.lef \
+  $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef
+PORT_SDC_CHECKED = --top iocb_port --netlist $(PORT_RESULTS)/11_final.v \
+  --spef $(PORT_RESULTS)/11_final.spef --lib $(PORT_SDC_LIBS) --lef $(PORT_SDC_LEFS) \
+  --work $(SDC_VIEWS_WORK)/iocb_port
+TOP_SDC_CHECKED = --top iocb --netlist $(TOP_RESULTS)/12_final.v \
+  --spef $(TOP_RESULTS)/12_final.spef --lib $(TOP_SDC_LIBS) --lef $(TOP_SDC_LEFS) \
+  --work $(SDC_VIEWS_WORK)/iocb
+
+# One session a view: design, folder, mode, netlist, SPEF, the level (PORT
+# or TOP) whose Liberty and abstracts it reads, and their own prerequisites
+define sdc_view
+$(2)/$(1).$(3).sdc: constraints/$(1).$(3).sdc scripts/sdc_views.tcl $(4) $(5) $(7)
+	mkdir -p $(2) $(SDC_VIEWS_WORK)
+	SDC_VIEW_DESIGN=$(1) SDC_VIEW_SOURCE=constraints/$(1).$(3).sdc SDC_VIEW_NETLIST=$(4) \
+	  SDC_VIEW_SPEF=$(5) SDC_VIEW_CORNER=$(SDC_VIEW_CORNER) SDC_VIEW_OUT=$$@ \
+	  SDC_VIEW_LIBS="$$($(6)_SDC_LIBS)" SDC_VIEW_LEFS="$$($(6)_SDC_LEFS)" \
+	  openroad -threads 1 -no_init -no_splash -exit scripts/sdc_views.tcl \
+	  > $(SDC_VIEWS_WORK)/$(1).$(3).log 2>&1 || (tail -3 $(SDC_VIEWS_WORK)/$(1).$(3).log; exit 1)
+	@tail -1 $(SDC_VIEWS_WORK)/$(1).$(3).log
+endef
+PORT_VIEWS_READ = $(PORT_RESULTS)/views/iocb_port_$(CORNER_VIEW).lib $(PORT_RESULTS)/views/iocb_port.lef
+PORT_FINAL_V := $(PORT_RESULTS)/11_final.v
+TOP_FINAL_V := $(TOP_RESULTS)/12_final.v
+$(foreach mode,$(SDC_VIEW_MODES),$(eval $(call sdc_view,iocb_port,$(PORT_SDC_VIEWS),$(mode),$(PORT_FINAL_V),$(PORT_FINAL_V:.v=.spef),PORT)))
+$(foreach mode,$(SDC_VIEW_MODES),$(eval $(call sdc_view,iocb,$(TOP_SDC_VIEWS),$(mode),$(TOP_FINAL_V),$(TOP_FINAL_V:.v=.spef),TOP,$(PORT_VIEWS_READ))))
+
+port-sdc-views: $(foreach mode,$(SDC_VIEW_MODES),$(PORT_SDC_VIEWS)/iocb_port.$(mode).sdc)
+top-sdc-views: $(foreach mode,$(SDC_VIEW_MODES),$(TOP_SDC_VIEWS)/iocb.$(mode).sdc)
+sdc-views: port-sdc-views-all top-sdc-views-all
+
+check-sdc-views:
+	@status=0; \
+	$(PYTHON_EXE) scripts/check_sdc_views.py $(PORT_SDC_CHECKED) --views $(PORT_SDC_VIEWS) || status=1; \
+	$(PYTHON_EXE) scripts/check_sdc_views.py $(TOP_SDC_CHECKED) --views $(TOP_SDC_VIEWS) || status=1; \
+	exit $$status
+
+port-sdc-views-all top-sdc-views-all:
+	for corner in $(SDC_VIEW_CORNERS); do \
+	  $(MAKE) --no-print-directory $(@:-all=) SDC_VIEW_CORNER=$$corner || exit 1; \
+	done
+
+check-sdc-views-all:
+	@status=0; \
+	for corner in $(SDC_VIEW_CORNERS); do \
+	  $(MAKE) --no-print-directory check-sdc-views SDC_VIEW_CORNER=$$corner || status=1; \
+	done; \
+	exit $$status
+
+# View arcs against flat timing
+# A few port arcs of each level's Liberty views at SS and FF, set beside
+# flat timing of the same paths (build/view_arcs/view_arcs.rst)
+.PHONY: view-arcs
+view-arcs:
+	$(TOP_MAKE) view-arcs
 
 # Top
 top-synth: port-views
@@ -105,12 +202,50 @@ floorplan-check:
 	python3 scripts/check_floorplan.py flow/iocb.mk build/iocb/7_detail_place.def \
 	  build/iocb_port/views/iocb_port.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef
 
+# Spare cells
+# Each level's groups are held to the regions that they serve on its final
+# layout: every group whole, inputs tied, outputs free, and every region cell
+# within 25 um of a group. The tables of groups in the integration notes are
+# generated here (doc/spares_*.rst). check-spares-broken drops a group and
+# ties a spare output in copies of the partition's layout, and passes only
+# when the check fails both.
+CELL_LEFS_ALL = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_L_1x_220121a.lef \
+  asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef)
+SPARES_CHECKED = --lef $(CELL_LEFS_ALL) --group-size 10 --limit 25
+PORT_SPARES_DEF ?= $(PORT_RESULTS)/11_final.def
+TOP_SPARES_DEF ?= $(TOP_RESULTS)/12_final.def
+.PHONY: check-spares check-spares-broken
+check-spares:
+	@status=0; \
+	python3 scripts/check_spares.py --level iocb_port --report $(PORT_RESULTS)/reports/spares.txt \
+	  --def $(PORT_SPARES_DEF) $(SPARES_CHECKED) --table doc/spares_iocb_port.rst || status=1; \
+	python3 scripts/check_spares.py --level iocb --report $(TOP_RESULTS)/reports/spares.txt \
+	  --def $(TOP_SPARES_DEF) $(SPARES_CHECKED) --table doc/spares_iocb.rst || status=1; \
+	exit $$status
+
+check-spares-broken:
+	python3 tests/cases/spares_broken.py --out build/spares_broken --level iocb_port \
+	  --report $(PORT_RESULTS)/reports/spares.txt --def $(PORT_SPARES_DEF) $(SPARES_CHECKED)
+
 # Layout picture of the routed top for the README (doc/layout.png is generated)
 picture:
 	$(PYTHON_EXE) scripts/layout_picture.py doc/layout.png 900 build/iocb/12_final.def \
 	  $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_L_1x_220121a.lef \
 	  asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram7_64x256.lef) \
 	  build/iocb_port/views/iocb_port.lef
+
+# Cells of the routed top by origin (doc/top_cells.rst is generated). The
+# total is held to the count of placed cells in the top's last sign-off
+# report, which must come from the same layout.
+.PHONY: top-cells
+TOP_SIGNOFF_REPORT ?= build/signoff/iocb/report.json
+top-cells:
+	python3 scripts/top_cells.py --def build/iocb/12_final.def \
+	  --before-eco build/iocb/11_route.def --synth build/iocb/synth/synth.v \
+	  --lef $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_L_1x_220121a.lef \
+	  asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram7_64x256.lef) \
+	  build/iocb_port/views/iocb_port.lef \
+	  --signoff-report $(TOP_SIGNOFF_REPORT) --out doc/top_cells.rst
 
 # Bump sources of the top's sign-off configuration, from its routed grid
 # (the block between the markers in signoff/iocb.toml is generated)
@@ -133,7 +268,7 @@ equivalence:
 # partition's description, the reset runs from random and unknown start
 # states, the partition's flow through global placement and scan stitch with
 # its gate, equivalence of that netlist, early sign-off of both levels (the top
-# from its synthesized netlist), and the floorplan check.
+# from its synthesized netlist), and the floorplan and spare cell checks.
 CI_OUT := build/signoff/ci
 check:
 	signoff run signoff/iocb.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/iocb
@@ -142,6 +277,8 @@ check:
 	$(PORT_MAKE) ci-gate
 	$(PORT_MAKE) equivalence
 	python3 scripts/check_floorplan.py flow/iocb_port.mk build/iocb_port/6_scan_stitch.def
+	python3 scripts/check_spares.py --level iocb_port --report build/iocb_port/reports/spares.txt \
+	  --def build/iocb_port/6_scan_stitch.def $(SPARES_CHECKED)
 	signoff run signoff/iocb_port.toml --early build/iocb_port/6_scan_stitch.def --out $(CI_OUT)/early_iocb_port
 	$(TOP_MAKE) synth
 	signoff run signoff/iocb.toml --early build/iocb/synth/synth.v --out $(CI_OUT)/early_iocb
@@ -149,14 +286,17 @@ check:
 # Every level from a clean checkout to GDS and its hand-off views, then
 # sign-off of each level and the project's own checks: the views' check, the
 # trunk and flat clock figures, flat timing, the scan shift of every chain
-# (and its broken-chain case) and the reset runs. Each runs even when one
-# before it fails, and the target fails if any did. Its failures are the next
-# work; signoff/pending lists what is open. SIGNOFF_FLAGS=--record renews
+# (and its broken-chain case), the reset runs, the spare cell check (and its
+# broken cases), the top's cell count and the view arcs against flat timing.
+# Each runs even when one before it fails, and the target fails if any did.
+# Its failures are the next work; signoff/pending lists what is open. SIGNOFF_FLAGS=--record renews
 # runs/signoff.csv from this run.
 SIGNOFF_FLAGS ?=
 signoff:
 	$(PORT_MAKE) route views
+	$(MAKE) --no-print-directory port-sdc-views-all
 	$(TOP_MAKE) route views
+	$(MAKE) --no-print-directory top-sdc-views-all
 	@status=0; \
 	signoff run signoff/iocb_port.toml $(SIGNOFF_FLAGS) --out build/signoff/iocb_port || status=1; \
 	signoff run signoff/iocb.toml $(SIGNOFF_FLAGS) --out build/signoff/iocb || status=1; \
@@ -165,7 +305,11 @@ signoff:
 	$(TOP_MAKE) flat-timing || status=1; \
 	$(MAKE) --no-print-directory scan-shift scan-shift-broken || status=1; \
 	$(MAKE) --no-print-directory random-start || status=1; \
+	$(MAKE) --no-print-directory check-spares check-spares-broken || status=1; \
+	$(MAKE) --no-print-directory top-cells || status=1; \
+	$(MAKE) --no-print-directory view-arcs || status=1; \
 	exit $$status
 
 clean:
-	rm -rf build/iocb_port build/iocb build/signoff build/model build/equivalence build/views_broken
+	rm -rf build/iocb_port build/iocb build/signoff build/model build/equivalence build/views_broken \
+	  build/sdc_views
