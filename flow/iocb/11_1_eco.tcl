@@ -148,6 +148,44 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   route_changes $before "slew round $round"
 }
 
+# Clock slew
+# Sign-off holds every register clock pin to 60 ps of slew. The tree builder
+# judges its leaves at placement, and a leaf whose wires detour through the
+# SRAM band can come out well over on the routed wires (101 ps on 42 line
+# store registers once the spare flops had changed the clustering). Such a
+# leaf's buffer gets the next drive up, a round at a time.
+for {set round 1} {$round <= $eco_rounds} {incr round} {
+  extract_parasitics -for_timing
+  set nets [dict create]
+  foreach pin [all_registers -clock_pins] {
+    if {[get_property $pin slew_max] <= $eco_clock_slew_limit} continue
+    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    dict set nets [$net getName] $net
+  }
+  puts "eco clock slew round $round: [dict size $nets] clock nets with a register pin over $eco_clock_slew_limit ps"
+  if {[dict size $nets] == 0} break
+
+  set before [hold_cells]
+  set resized 0
+  dict for {name net} $nets {
+    set driver [driver_of $net]
+    if {$driver eq ""} continue
+    set inst [$driver getInst]
+    set master [stronger [$inst getMaster]]
+    if {$master eq ""} {
+      puts "eco clock slew: no stronger drive for [$inst getName]"
+      continue
+    }
+    $inst setDoNotTouch 0
+    replace_cell [sta::db_inst_to_sta $inst] [$master getName]
+    $inst setDoNotTouch 1
+    incr resized
+  }
+  puts "eco clock slew round $round: $resized clock buffers made stronger"
+  if {$resized == 0} break
+  route_changes $before "clock slew round $round"
+}
+
 # SRAM lead
 # The delay ahead of each SRAM pair's clock buffer was set from estimates. On
 # the routed wires each delay buffer's threshold is chosen again so that the

@@ -153,6 +153,10 @@ set eco_slew_limit 320
 set eco_slew_margin 20
 set eco_buffer BUFx6f_ASAP7_75t_R
 set eco_rounds 5
+# Register clock pins are held to 55 ps of slew at SS on the router's
+# extraction. Sign-off's limit is 60 ps, and the 17 pins that it once read
+# over it, at 78 to 89 ps, were all over 75 ps here.
+set eco_clock_slew_limit 55
 
 # Fill and GDS
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
