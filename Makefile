@@ -312,4 +312,4 @@ signoff:
 
 clean:
 	rm -rf build/iocb_port build/iocb build/signoff build/model build/equivalence build/views_broken \
-	  build/sdc_views
+	  build/sdc_views build/spares_broken build/view_arcs build/top_cells build/flat_timing build/scan_shift
