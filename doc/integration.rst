@@ -289,7 +289,27 @@ flop from ``scan_in`` to ``scan_out``, to ``reports/scan_chains.txt`` in its
 build folder, and the tester's patterns must follow that order. The
 partitions' lengths come from that list of the release partition, and the
 top's from the release run's stitching log. A chain never ends on the first
-stage of a synchronizer.
+stage of a synchronizer. The spare flops (17 in each partition, 70 at the
+top) and the reset synchronizers, which have an asynchronous clear and no scan
+twin, are the only flip-flops outside the chains.
+
+Spare cells
+-----------
+
+Both levels carry spare cells for a functional fix in the metal layers alone
+(Pauillac-IOCB specification, Floorplan, Spare cells). Each group holds ten
+cells with their inputs tied low by the group's own tie cell and their
+outputs free, and its flop is clocked like the logic that it stands by and
+is kept out of the scan chains. A fix reconnects the cells that it needs and
+leaves the tie on the others. Every partition copy holds the same 17 groups
+(1,360 over the eight copies), at the places below in the partition's own
+frame. The odd partitions are mirrored about the vertical axis, so their
+groups' x is counted from the partition's other edge. The top holds 70
+groups. ``make check-spares`` writes both tables from the final layouts.
+
+.. include:: spares_iocb_port.rst
+
+.. include:: spares_iocb.rst
 
 Power
 -----
@@ -351,35 +371,44 @@ Hand-off views
 --------------
 
 ``make views`` builds every view below from a clean checkout. It runs the
-layouts of both levels, writes each level's abstract and a Liberty view for
-each corner, and ends with our own check of the views
-(``scripts/check_views.py``). A view marked checked has passed that check
+layouts of both levels, writes each level's abstract, a Liberty view for
+each corner and an SDC view for each mode, and ends with our own check of
+the views (``scripts/check_views.py``). A view marked checked has passed that check
 against its level's final netlist. Pin names, directions and bus widths must
 match the netlist's ports, the LEF's size must match the die and its
 obstructions must cover the level's routing layers, and every cell that the
-netlist uses must have a layout in the GDS. ``make check-views-broken`` runs
-the check on broken copies of the partition's views and passes only when each
-copy fails for its own fault.
+netlist uses must have a layout in the GDS. The SDC views have a check of
+their own, described below. ``make check-views-broken`` runs both checks on
+broken copies of the partition's views and passes only when each copy fails
+for its own fault.
 
-===================  ====================================================  ==========================
+===================  ====================================================  ==================================
 view                 path                                                  state
-===================  ====================================================  ==========================
+===================  ====================================================  ==================================
 RTL                  ``rtl/``                                              frozen
 partition GDS        ``build/iocb_port/11_final.gds``                      built, signed off, checked
 partition netlist    ``build/iocb_port/11_final.v``                        built, signed off
 partition SPEF       ``build/iocb_port/11_final.spef``                     built, serves every corner
 partition LEF        ``build/iocb_port/views/iocb_port.lef``               built, checked
 partition Liberty    ``build/iocb_port/views/iocb_port_{ss,tt,ff}.lib``    built, checked
-partition SDC        ``constraints/iocb_port.{func,shift}.sdc``            read by sign-off
+partition SDC        ``constraints/iocb_port.{func,shift}.sdc``            source, read by sign-off
+partition SDC func   ``build/iocb_port/views/iocb_port.func.sdc``          checked at SS: 651 ports,
+                                                                           8 exceptions, slacks equal
+partition SDC shift  ``build/iocb_port/views/iocb_port.shift.sdc``         checked at SS: 651 ports,
+                                                                           8 exceptions, slacks equal
 top GDS              ``build/iocb/12_final.gds``                           built, signed off, checked
 top netlist          ``build/iocb/12_final.v``                             built, signed off
 top SPEF             ``build/iocb/12_final.spef``                          built, serves every corner
 top LEF              ``build/iocb/views/iocb.lef``                         built, checked
 top Liberty          ``build/iocb/views/iocb_{ss,tt,ff}.lib``              built, checked, estimate
-top SDC              ``constraints/iocb.{func,shift}.sdc``                 read by sign-off
+top SDC              ``constraints/iocb.{func,shift}.sdc``                 source, read by sign-off
+top SDC func         ``build/iocb/views/iocb.func.sdc``                    checked at SS: 2,429 ports,
+                                                                           8 exceptions, slacks equal
+top SDC shift        ``build/iocb/views/iocb.shift.sdc``                   checked at SS: 2,429 ports,
+                                                                           8 exceptions, slacks equal
 trunk latency table  ``doc/trunk_latency.rst``                             every gate meets 200 ps
                                                                            (58.9 to 183.4 ps)
-===================  ====================================================  ==========================
+===================  ====================================================  ==================================
 
 Each GDS is written by the level's final stage with the standard cells'
 layouts merged in, and the top's also holds the partition's own GDS. The kit
@@ -408,10 +437,243 @@ top view says so and counts the ports that have a path into or out of an
 SRAM. There were none in the views written from the signed-off layout,
 because the SRAMs' inputs and outputs meet registers at the top.
 
-The SDC of each mode is not copied into the views folders. Its port budgets
-are placed against the mean clock arrival of the layout that reads it
-(``at_mean_arrival`` from sign-off's SDC helper), so the file in
-``constraints/`` is the view itself.
+The files in ``constraints/`` are the source of each mode's constraints, and
+sign-off reads them. They place every port budget against the mean clock
+arrival of the layout that reads them, through sign-off's SDC helper
+(``at_mean_arrival`` and ``mean_clock_arrival``), which exists only where
+sign-off is installed. The SDC views are the hand-off. ``make sdc-views``
+reads each source through the helper on the level's routed netlist and SPEF
+at SS, as sign-off reads it, and writes it out as plain SDC
+(``scripts/sdc_views.tcl``). Every budget names its reference pin, the
+register clock pin nearest the mean arrival, and every hold delay that takes
+back the mean arrival is a number. Clocks, uncertainty, case analysis,
+derates, drivers and loads follow the source, and every exception keeps the
+comment that gives its reason. The partition's stream inputs in function, for
+example, read::
+
+  set_input_delay -clock clk_strm -reference_pin [get_pins {u_fifo.entry_q[4][93]$_DFFE_PP_/CLK}] -min -131.6851 [get_ports {...}]
+
+The session reads the macros' abstracts as well, because the helper leaves
+macros out of the clock sinks and knows them only from their abstracts. In the
+top, the stream clocks reach no register outside the partitions, so their
+budgets count from the clock's edge, as in sign-off. A session of OpenSTA
+alone would take each partition's ``clk_strm`` pin for a register and place
+the stream budgets 45 to 49 ps later.
+
+Our check of the SDC views (``scripts/check_sdc_views.py``, part of ``make
+check-views``) reads each view in a plain OpenSTA session and the source
+through the helper in an OpenROAD session of its own, with the abstracts, at
+SS. Each port's input and output delays (per clock, minimum and maximum, with
+their reference pins), every exception and case analysis and the other
+constraints must be the same in both, and so must the worst setup and hold
+slack of every port, to within 0.5 ps. The broken copies of the partition's
+functional view have a budget dropped, the helper sourced, a helper call left
+in and a budget moved to a register of the other clock.
+
+The figures in the table come from ``make sdc-views check-views`` with
+``PORT_SDC_VIEWS`` and ``TOP_SDC_VIEWS`` set to ``build/sdc_views``, on the
+routed builds of both levels, so the four views were written beside the views
+folders and not into them. Every port's slack was the same in both sessions to
+within 0.001 ps, and the worst port slacks at SS were these:
+
+=========================  ===============  ==============
+view                       setup            hold
+=========================  ===============  ==============
+``iocb_port.func.sdc``     10.2 ps          43.4 ps
+``iocb_port.shift.sdc``    1,020.4 ps       48.2 ps
+``iocb.func.sdc``          114.0 ps         34.2 ps
+``iocb.shift.sdc``         257.1 ps         45.0 ps
+=========================  ===============  ==============
+
+The views are resolved at SS, and sign-off reads the source afresh at each
+corner. At FF it picks other reference pins, and in the partition it takes
+back the FF mean arrival (117.7 ps for ``clk_core`` and 68.2 ps for
+``clk_strm``, against 191.2 and 111.7 ps at SS). Read at FF, the partition's
+views therefore ask 73.6 ps more hold on the core scan inputs and 43.5 ps more
+on the stream inputs and ``scan_in[3]`` than sign-off does. ``make
+check-sdc-views SDC_VIEW_CORNER=FF``, which sets the SS views against the
+source as sign-off reads it at FF, gave a worst hold of -57.3 ps at a data
+port against sign-off's 14.2 ps in function, and -24.9 against 12.4 ps in
+shift. The top's views take no number from the arrival, and their
+port slacks at FF stayed within 2.6 ps of sign-off's reading (worst hold
+14.0 ps against 13.8 ps). The partition's hold at FF should therefore be
+judged from its own sign-off and not from its SDC views. ``make sdc-views
+SDC_VIEW_CORNER=FF`` would write views resolved at FF, but none have been
+built or checked.
+
+Exceptions in the timing views
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A Liberty view carries only what the timing model writer keeps of the
+level's functional SDC. We checked each exception of both levels in two
+ways. The SS view of each level was written again without the exception,
+into ``build/view_arcs/``, and its arcs (the ``related_pin`` and
+``timing_type`` of every ``timing()`` group) and their tables were compared
+with a view written with it. The partition's FF view was rewritten in the
+same way for the two bounds. With every line in place, the rewritten views
+equal the handed-off ones byte for byte, apart from the header that the
+top's writer adds. Then each level's routed netlist and SPEF were timed with
+its SDC in both modes, to find the port paths that an exception covers. The
+SS, TT and FF views of a level have the same arcs, and neither level has a
+multicycle path or a minimum delay.
+
+The lines are those of ``constraints/LEVEL.func.sdc`` and then
+``LEVEL.shift.sdc``.
+
+=============  ===========  ===============================  =========  ============================================
+level          lines        exception                        writer     arcs of the views
+=============  ===========  ===============================  =========  ============================================
+``iocb_port``  15-16,       ``scan_en`` and ``test_mode``    keeps it   Neither pin has an arc, and sign-off times
+               14-15        held by case analysis                       neither. Without it, ``scan_en`` gets setup
+                                                                        and hold arcs to both clocks and
+                                                                        ``test_mode`` to ``clk_core``, and no other
+                                                                        arc changes.
+``iocb_port``  97, 92       1,111 ps on the wire from        leaves it  Each reset pin is timed as a recovery check
+                            ``rst_core_n`` and               out        against its clock pins, 97.7 to 175.3 ps
+                            ``rst_strm_n``                              optimistic at SS and 60.4 to 102.2 ps at FF
+                                                                        (`Reset arcs`_).
+``iocb_port``  98, 93       no hold check from the resets    keeps it   No reset pin has a hold arc, as in sign-off.
+                                                                        Without it, each gets one to each of its
+                                                                        clocks.
+``iocb_port``  106-109,     1,111 ps and no hold check       leaves it  No port path crosses between the two clocks,
+               99-102       between ``clk_strm`` and         out        so no arc passes through it.
+                            ``clk_core``
+``iocb``       22-23,       ``scan_en`` and ``test_mode``    keeps it   As in the partition. Without it, ``scan_en``
+               15-16        held by case analysis                       gets arcs to ``clk_core`` and ``pclk`` and
+                                                                        ``test_mode`` to ``clk_core``.
+``iocb``       93, 82       1,111 ps on the wire from        leaves it  Recovery checks as in the partition, 87.6 to
+                            ``rst_core_n``,                  out        316.5 ps optimistic at SS and 52.2 to
+                            ``rst_strm0_n`` to                          213.1 ps at FF.
+                            ``rst_strm7_n`` and ``presetn``
+``iocb``       94, 83       no hold check from the resets    keeps it   Without it, ``rst_core_n`` gets hold arcs to
+                                                                        ``clk_core`` and ``pclk`` and ``presetn`` to
+                                                                        ``pclk``.
+``iocb``       101-104,     1,111 ps and no hold check       leaves it  No port path crosses between the two clocks,
+               88-91        between ``pclk`` and             out        so no arc passes through it.
+                            ``clk_core``
+=============  ===========  ===============================  =========  ============================================
+
+The writer is known to leave out exceptions given with ``-to`` or
+``-through``. It leaves out the bound on the resets as well, which has
+``-from`` alone, and the views written with and without that line are the
+same byte for byte. The bounds between clocks are left out too, but no port
+arc crosses between clocks, so they change nothing in the views.
+
+Reset arcs
+~~~~~~~~~~
+
+Without its bound, a reset pin is timed by the view as a recovery check
+against each clock whose synchronizer it reaches, written as a setup arc to
+that clock's pin. The arc's value is the wire to the synchronizer less the
+clock's latency up to it. Our bound ignores the clock latency, so a level
+that bounds the wire into the pin as we do takes that latency as room it
+does not have. `Views against flat timing`_ gives each reset arc of
+``u_port0`` and of the top.
+
+At the top the error falls on paths with room to spare. Through the
+partition's view the top reads the wire from the die's ``rst_core_n`` into
+``u_port0`` with 257.0 ps to spare at SS, where flat timing gives 155.7 ps.
+At the SoC the top's view gives ``rst_core_n`` a setup time of 637.0 ps to
+``clk_core``, where flat timing needs 953.6 ps from the pin to the latest
+synchronizer (in ``u_port0``). An SoC that bounds the wire in front of the
+pin as our constraints do should count 953.6 ps at SS (450.2 ps at FF) as
+the block's part of the bound, and not the view's figure. For a reset that
+the SoC launches from a register of that clock, the arc is an ordinary
+recovery check.
+
+Writing the partition's view with no clock latency at its six reset
+synchronizers (``set_clock_latency 0`` on their clock pins) raised its reset
+arcs toward flat timing, that of ``rst_core_n`` at ``clk_core`` by 170.5 ps
+at the smallest slews. The same synchronizers launch ``strm_awready`` and
+``strm_wready``, though, and their delays then fell by up to 132 ps, which
+made those arcs optimistic instead. The views are therefore written as
+before.
+
+Views in shift mode
+~~~~~~~~~~~~~~~~~~~
+
+Shift mode has no view. Views of both levels written from the shift SDC at
+SS for this check (in ``build/view_arcs/``, not handed off) have the same
+arcs as the functional views and the same tables on every port arc. Only
+each clock's ``minimum_period`` differs, by the larger uncertainty of shift
+(266.7 ps on ``clk_core``). The SoC can therefore time shift with the
+functional views and its own shift clocks. ``scan_en`` and ``test_mode`` have
+no arc in either mode, so the SoC gets no timing for them, and the bounds and
+hold exceptions of shift act on the views as those of function do.
+
+Views against flat timing
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make view-arcs`` (``scripts/view_arcs.tcl``) times a few port arcs of each
+view beside flat timing of the same paths, at SS and FF. A partition arc is
+timed at ``u_port0``'s pin, in the top's netlist and SPEF with the
+partition's view, as sign-off times the top. A top arc is timed at the die's
+port, with the top's view in a shell of the die's ports. The flat session
+links both routed netlists with each partition's SPEF and times the same
+path, from the same start through the same pin at the same clock, into the
+level's register. Every session reads the top's functional SDC before any
+clock tree is known, so each port budget counts from its clock's source edge
+in all of them.
+
+The view value is the setup time at an input at SS and its hold time at FF,
+and the latest (SS) or earliest (FF) delay from the clock pin at an output.
+A reset's recovery is a setup time at both corners. The flat value is the one
+that gives the flat path's slack, and diff is view less flat. A positive
+diff is pessimistic for a setup or hold time and a latest delay, and a
+negative one for an earliest delay.
+
+The figures come from the layouts built from commit 733a6a9 with the
+router's parasitics (``11_final.spef`` and ``12_final.spef``), in one run of
+23 s. At FF six port arcs end at another register than at SS, and
+``build/view_arcs/view_arcs.rst`` names each.
+
+===========================  =======================================  =====  =====  ====  =====  =====  ====
+arc                          register at SS                           SS     SS     SS    FF     FF     FF
+                                                                      view   flat   diff  view   flat   diff
+===========================  =======================================  =====  =====  ====  =====  =====  ====
+``u_port0/cfg_valid``        ``u_port0/cfg_valid_q``                  -12.2  -12.1  -0.1  53.8   53.8   0.0
+``u_port0/ram_wr_ack``       ``u_port0/u_merge.ack_q``                -21.9  -21.9  0.0   74.5   74.6   0.0
+``u_port0/strm_wvalid``      ``u_port0/u_front.beats_owed_q[11]``     564.4  564.5  0.0   -69.6  -69.7  0.1
+``u_port0/strm_wdata[0]``    ``u_port0/u_front.beat_data_q[0]``       269.6  269.7  0.0   -64.7  -64.7  0.1
+``u_port0/ram_wr_valid``     ``u_port0/u_merge.row_valid_q``          338.6  338.0  0.6   165.6  165.5  0.0
+``u_port0/line_head_valid``  ``u_port0/u_queue.head_valid_q``         327.0  326.6  0.4   160.2  160.2  -0.1
+``u_port0/strm_wready``      ``u_port0/u_strm_reset.shift_q[1]``      408.7  408.3  0.4   132.2  132.2  0.0
+``u_port0/strm_bvalid``      ``u_port0/u_front.bvalid_q``             257.9  257.8  0.2   120.2  120.2  0.0
+``chi_rxrspflitv``           ``u_commit.u_chi_link.rx_given_q[3]``    89.3   89.1   0.2   122.0  122.0  0.0
+``chi_txreqlcrdv``           ``u_commit.u_chi_link.request_lcrd_q``   -52.7  -52.6  -0.1  108.4  108.2  0.2
+``apb_psel``                 ``u_apb_regs.prdata_q[10]``              791.7  792.3  -0.6  21.3   20.6   0.7
+``strm0_wvalid``             ``u_port0/u_front.beats_owed_q[11]``     581.0  581.0  -0.1  -69.3  -69.6  0.3
+``chi_txreqflitv``           ``u_commit.u_chi_link.request_valid_q``  487.4  487.2  0.2   234.0  233.9  0.1
+``apb_pready``               ``u_apb_regs.pready_q``                  271.3  270.1  1.2   123.7  123.1  0.6
+``strm0_wready``             ``u_port0/u_strm_reset.shift_q[1]``      554.8  553.2  1.5   196.2  195.8  0.4
+``strm0_bvalid``             ``u_port0/u_front.bvalid_q``             341.4  340.3  1.2   158.1  157.7  0.4
+===========================  =======================================  =====  =====  ====  =====  =====  ====
+
+Every port arc agrees with flat timing within 1.5 ps either way. A path that
+leaves a partition and comes back into it differs more. In a first run that
+did not pass such paths over, the FF path from ``u_port0/ram_wr_valid``
+through the top's logic into ``u_port0/ram_wr_ack`` had 11.6 ps less hold
+slack through the view, because flat timing also removes the clock
+reconvergence inside the partition (29.9 ps against 18.3 ps). The script now
+passes over such paths, so that each row holds one arc.
+
+The reset arcs below are all optimistic, by about the clock's latency up to
+the synchronizer (`Reset arcs`_). Of the stream resets only stream 0 is
+timed.
+
+=======================================  ========================================  =====  =====  ======  =====  =====  ======
+arc                                      synchronizer                              SS     SS     SS      FF     FF     FF
+                                                                                   view   flat   diff    view   flat   diff
+=======================================  ========================================  =====  =====  ======  =====  =====  ======
+``u_port0/rst_core_n`` at ``clk_core``   ``u_port0/u_core_reset.shift_q[0]``       -56.2  119.1  -175.3  -48.1  54.1   -102.2
+``u_port0/rst_core_n`` at ``clk_strm0``  ``u_port0/u_core_strm_reset.shift_q[1]``  17.8   115.5  -97.7   -9.2   51.2   -60.4
+``u_port0/rst_strm_n`` at ``clk_strm0``  ``u_port0/u_strm_reset.shift_q[1]``       -21.4  77.2   -98.6   -28.5  32.9   -61.5
+``rst_core_n`` at ``clk_core``           ``u_port0/u_core_reset.shift_q[0]``       637.0  953.6  -316.5  237.1  450.2  -213.1
+``rst_core_n`` at ``clk_strm0``          ``u_port0/u_core_strm_reset.shift_q[1]``  817.7  950.0  -132.3  367.4  447.4  -80.0
+``rst_core_n`` at ``pclk``               ``u_reset_sync_core_pclk.shift_q[0]``     -84.4  3.3    -87.6   -50.6  1.6    -52.2
+``rst_strm0_n`` at ``clk_strm0``         ``u_port0/u_strm_reset.shift_q[1]``       29.3   161.7  -132.4  -6.3   74.2   -80.5
+``presetn`` at ``pclk``                  ``u_reset_sync_apb.shift_q[1]``           -75.2  14.1   -89.3   -49.7  4.3    -54.0
+=======================================  ========================================  =====  =====  ======  =====  =====  ======
 
 Known limitations
 -----------------
@@ -434,12 +696,11 @@ Known limitations
 - **No SRAM layout.** The kit has no layout for the SRAM, so each SRAM is an
   empty cell named ``fakeram7_64x256`` in the top's GDS. The SoC's GDS merge,
   and any DRC or LVS run on it, sees eight empty macros.
-- **Exceptions are missing from the Liberty views.** The timing model writer
-  leaves out path exceptions given with ``-to`` or ``-through``, so an arc that
-  such an exception relaxes is timed in the Liberty views as an ordinary path
-  and may be too tight there. In our constraints these are the bounds and hold
-  exceptions between clocks. We have not checked which arcs of the views, if
-  any, they touch.
+- **Reset arcs are optimistic in the Liberty views.** The timing model writer
+  leaves out the bound on the reset wires, so each reset pin has a recovery
+  arc to its clock pins that counts the clock's latency up to the
+  synchronizer as room. At SS the arcs are optimistic by up to 175.3 ps in the
+  partition's views and 316.5 ps in the top's (`Reset arcs`_).
 - **Inner partitions are clocked early.** The gates of the inner pairs
   (``u_port2`` to ``u_port5``) are clocked 71 to 76 ps before those of the outer
   pairs (107.2 to 107.6 ps against 178.8 to 183.4 ps). The difference is spent

@@ -442,6 +442,74 @@ is shared out as 1.0% inside a partition and 2.0% at the top. The top's grid is
 fed along the M9 straps under the SoC's bump pads, with denser M8 and M9 straps
 over the SRAM row, where each active SRAM is taken at 3 mW.
 
+Spare cells
+~~~~~~~~~~~
+
+Both levels carry groups of spare cells, so that a small functional fix
+after tape-out can be made in the metal layers alone. A group holds two
+inverters, a two-input NAND, NOR and XOR, an AOI21, an OAI21, an AO22 and a
+DFFHQNx1 flop, with a tie cell that holds every input low. The kit has no
+2:1 multiplexer, and the AO22 with one of the inverters serves as one. The
+outputs are left free. The combinational cells and the tie cell may not be
+touched by repair, while the flop is left free, because the tree builder
+stops on a flop that it may not touch. Each flop takes the clock of the
+region that its group serves (behind the region's gate, but on the ungated
+branch for the CHI link and on ``pclk`` for the register file), and stays out
+of the scan chains, so a fix can use it without stitching the chains again. Instances are
+named ``spare_REGION_GROUP_INDEX_CELL`` (``spare_merge_4_3_nand2x1``), so an
+ECO's ``[frozen]`` table can name them.
+
+The groups stand where fixes are likely. A region is the registers of a unit
+and the combinational cells in their input cones, up to the next register,
+macro or port. The FIFO's read side also takes the output cone of the FIFO
+entries, which is its read multiplexer, and the line store's control takes
+the cones into each SRAM's enable and address pins.
+
+=========  =============================================================
+level      regions
+=========  =============================================================
+partition  FIFO read side (``fifo_read``), beat merge (``merge``), line
+           queue (``queue``)
+top        commit scheduler's pick and conflict logic (``sched``),
+           tracker (``tracker``), CHI request and data builders
+           (``chi``), APB register file (``regs``), line store control
+           (``store``)
+=========  =============================================================
+
+Groups are placed right after global placement (``flow/spares.tcl``). Each
+new group goes on the region cell that lies farthest from every group placed
+so far, until every region cell has a group within 20 um. The detailed placer
+then moves cells by a few microns, and ``make check-spares`` holds the final
+layout to 25 um. A hexagonal cover of radius 20 um serves about 1,040 um2 a
+group, so the partition's regions, which fill nearly its whole core of
+7,695 um2, need at least eight. The farthest-first rule starts at the edges
+and takes about twice that, 17. At the top the scheduler's head and candidate
+registers stand by each partition's line pins, so its region runs the length
+of the band, and it takes 47 of the 70 groups.
+
+=========  ==========  ======  ======  =============  ================
+level      region      groups  cells   region cells   farthest (um)
+=========  ==========  ======  ======  =============  ================
+partition  fifo_read   4       40      3,950          18.0
+partition  merge       8       80      8,080          17.4
+partition  queue       5       50      8,487          18.8
+top        sched       47      470     11,744         20.7
+top        tracker     8       80      6,908          19.7
+top        chi         6       60      3,250          19.6
+top        store       7       70      241            17.7
+top        regs        2       20      1,173          18.5
+=========  ==========  ======  ======  =============  ================
+
+A partition's 170 spare cells take 19.3 um2, 0.6% of its 26,796 placed cells
+and 0.4% of their area, and add 0.25 points to its utilization. The eight
+copies hold 1,360. The top's 700 take 79.6 um2, 1.6% of its 42,714 cells, and
+add 0.16 points. After them the partition is used to 58.4% at placement, within
+its target, and the top to 37.8%. The figures are from the layouts of the
+release 1.1 run. The spare flops add 17 sinks to the gated tree of each partition's
+4,961 core flops. At the top 55 go on the scheduler's tree, 7 on the line store's, 6 on
+the ungated branch and 2 on ``pclk``. The trunk latency table gives the gates
+and the skew with them in.
+
 Size record
 -----------
 
@@ -451,6 +519,19 @@ cells and 6,052 registers for the top with the partition as a black box. Each
 line removed would take about 200 cells and 55 registers from a partition,
 which is already below the 26,000 cells planned, so ``LINES`` stays at 32, the
 largest value allowed.
+
+The routed top holds 45,004 cells by sign-off's count, which leaves out taps,
+end caps, fill and macros, against 26,013 synthesized and about 15,000 planned
+(``make top-cells`` on a rebuild of the release 1.0 top, with the release's
+count and cell area). Synthesis was already over the plan, and its 24,801
+remaining cells (7,626 of them the scheduler's logic with its compares against
+the tracker's entries) make up 55% of the count, while the growth after
+synthesis is mostly buffers: 13,719 from repair (5,062 of them on the
+partitions' core-side links), 2,266 at the ports and 2,227 for hold. Note that
+537 of the repair buffers drive nothing, because placement put them on
+``scan_en`` before the scan stitch moved the enable pins onto its own tree.
+
+.. include:: top_cells.rst
 
 RTL freeze
 ----------

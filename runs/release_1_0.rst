@@ -74,3 +74,31 @@ partition drop (%)                 0.12           0.12           0.12
 Nothing was skipped. ``signoff/pending`` holds one row at the release, the
 top's utilization (37.6% at placement against 52%), a target of our own
 floorplan check.
+
+Correction: the named commit does not sign off from its own checkout
+--------------------------------------------------------------------
+
+The run above used ``--record``, and a run with ``--record`` writes the record
+instead of comparing it. Commit 499b370 still held the record of commit
+a4751f7, and its ``doc/trunk_latency.rst`` still showed the partition gates at
+208 to 220 ps; both were renewed only in 733a6a9. ``make signoff`` without
+``--record`` on a clean checkout of 499b370, placed beside the locked limits,
+rebuilt every figure that the README gives (partition setup +10.755 ps, hold
++9.351 ps, wire 139,940 um; top setup +118.76 ps, hold +8.84 ps; gates 58.9
+to 183.4 ps, ``clk_core`` insertion 389.2 ps and skew 87.3 ps on sign-off's
+parasitics, every script of ours passing), but its record check failed at
+both levels::
+
+  FAIL  record       16 of 17 items passed, 0 s
+          fail wire_length_um: 1.3994e+05, recorded as 1.4444e+05 (within 2.89e+03)
+  SIGNOFF FAIL iocb_port (not signed off): 27 passed; failed: record; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+  FAIL  record       16 of 17 items passed, 0 s
+          fail setup_slack_ns: 0.11876, recorded as 0.08695 (within 0.0222)
+  SIGNOFF FAIL iocb (not signed off): 28 passed; failed: levels, record; not applicable: frozen, antenna, rebuilt, faults
+
+The top's ``levels`` check failed because the partition's own run had failed.
+The same layouts, run through sign-off at a checkout of 733a6a9, give SIGNOFF
+PASS at both levels with the record compared (28 and 30 checks). Commit
+733a6a9 holds the same design as 499b370 with its record, so it is the commit
+that stands for release 1.0. From release 1.1 on, a release is a commit whose
+own clean checkout passes ``make signoff`` with the record compared.
