@@ -10,12 +10,13 @@ side, and each is hardened from the same views.
 
 The figures below were measured at SS (0.63 V, 100 C) with the constraints'
 5% derates, timed flat across the top and its partitions. The trunk latency
-table and the ``clk_core`` span and insertion come from the release run (see
-the README's Release section). The other clock and gate enable figures were
-read on the layout of commit 680fea9, which differs from the release only in
-the last two rounds of the slew ECO, away from every clock net, and they
-agree with the release run's to 0.1 ps where both were measured. Clock figures are late
-arrivals of the rising edge, counted from the die's clock pin.
+table, the ``clk_core`` span and insertion, the stream clocks, the SDC views,
+the spare cells and the view arcs come from the release 1.1 run (see the
+README's Release section). The per-clock insertion table, the gate enable
+table and the exception verdicts were read on the release 1.0 layouts
+(commits 680fea9 and 733a6a9, without spare cells) and were not measured
+again, and each section says so. Clock figures are late arrivals of the
+rising edge, counted from the die's clock pin.
 
 What the SoC must provide
 -------------------------
@@ -170,9 +171,12 @@ the insertion given below.
 Clock insertion
 ~~~~~~~~~~~~~~~
 
-Each row gives the earliest and the latest arrival at a register's clock pin.
-The figures take the constraints' driver (a ``BUFx4``) on the pin, so an SoC
-driver of another strength moves every figure of its clock by the difference.
+Each row gives the earliest and the latest arrival at a register's clock pin,
+read on the release 1.0 layout. The figures take the constraints' driver (a
+``BUFx4``) on the pin, so an SoC driver of another strength moves every figure
+of its clock by the difference. On the release 1.1 layouts ``clk_core``'s
+registers are clocked from 304.8 to 397.0 ps on sign-off's parasitics and
+each stream clock's latest register at 166.0 to 170.9 ps.
 
 ================  =========  =====================  =====================
 clock             registers  sign-off (ps)          router (ps)
@@ -189,42 +193,44 @@ clock             registers  sign-off (ps)          router (ps)
 ``pclk``          312        117.6 to 122.0         116.4 to 120.7
 ================  =========  =====================  =====================
 
-``clk_core``'s registers span 87.3 ps (83.9 ps on the router's parasitics)
-against a limit of 100 ps, and its latest register stands at 389.2 ps against
-600 ps. Of them, 96.3% are behind a regional gate, and SLVT cells are 1.2% of
-all cells. Each stream clock spans 5.2 ps (5.6 ps on the router's). The
-eight SRAM clock pins are clocked between 229.6 and 244.6 ps, ahead of the
-registers that drive them, which covers the SRAM's hold.
+In the release 1.1 run ``clk_core``'s registers span 92.2 ps (90.3 ps on the
+router's parasitics) against a limit of 100 ps, and its latest register stands
+at 397.0 ps against 600 ps. Of them, 96.3% are behind a regional gate, and SLVT
+cells are 0.8% of all cells. Each stream clock spans 4.3 ps (4.5 ps on the
+router's). On the release 1.0 layout the eight SRAM clock pins were clocked
+between 229.6 and 244.6 ps, ahead of the registers that drive them, which
+covers the SRAM's hold. The routed ECO of release 1.1 keeps each SRAM pair
+55.7 to 67.6 ps ahead of the registers that drive it on the router's
+parasitics.
 
 The earliest ``clk_core`` registers are in the inner partitions
-(``u_port5``) and the latest in the outer ones (``u_port0``), because the
+(``u_port5``) and the latest in the outer ones (``u_port6``), because the
 inner pairs' gates are clocked earlier (see `Known limitations`_).
 
 Trunk latency
 ~~~~~~~~~~~~~
 
 Each regional gate must be clocked at most 200 ps after the ``clk_core`` pin,
-measured on sign-off's parasitics. Every gate meets it.
+measured on sign-off's parasitics. Every gate meets it in the release 1.1 run.
 
 ========================================  =============  ===========
 regional gate                             sign-off (ps)  router (ps)
 ========================================  =============  ===========
-``u_gate_ctrl.u_gate_sched.u_icg``        58.9           59.3
-``u_gate_ctrl.u_gate_store.u_icg``        59.0           59.3
-``u_port0/u_gate.u_icg``                  183.4          178.2
-``u_port1/u_gate.u_icg``                  183.3          178.1
-``u_port2/u_gate.u_icg``                  107.6          105.4
-``u_port3/u_gate.u_icg``                  107.5          105.2
-``u_port4/u_gate.u_icg``                  107.2          106.5
-``u_port5/u_gate.u_icg``                  107.2          106.4
-``u_port6/u_gate.u_icg``                  178.9          171.4
-``u_port7/u_gate.u_icg``                  178.8          171.3
+``u_gate_ctrl.u_gate_sched.u_icg``        59.2           59.5
+``u_gate_ctrl.u_gate_store.u_icg``        59.4           59.7
+``u_port0/u_gate.u_icg``                  184.0          175.1
+``u_port1/u_gate.u_icg``                  183.9          175.0
+``u_port2/u_gate.u_icg``                  110.3          107.7
+``u_port3/u_gate.u_icg``                  110.2          107.7
+``u_port4/u_gate.u_icg``                  105.3          102.5
+``u_port5/u_gate.u_icg``                  105.2          102.5
+``u_port6/u_gate.u_icg``                  188.1          182.5
+``u_port7/u_gate.u_icg``                  188.0          182.4
 ========================================  =============  ===========
 
-The two extractions differ by at most 7.5 ps at a gate. The latest gate
-(``u_port0``) is reached through the pin net (16.1 ps with its driver), the
-west half buffer, the repeater to the outer pair and that pair's tap buffer,
-and nothing else.
+The two extractions differ by at most 8.9 ps at a gate. The latest gate
+(``u_port6``) is reached through the pin net, the east half buffer, the
+repeater to the outer pair and that pair's tap buffer, and nothing else.
 
 Gate enables
 ~~~~~~~~~~~~
@@ -247,7 +253,10 @@ line store                 334.6             59.0            275.6         652.1
 ``u_port6``, ``u_port7``   377.5, 377.3      178.9, 178.8    198.6, 198.5  746.8, 746.9
 =========================  ================  ==============  ============  ============
 
-All figures are on sign-off's parasitics. The loss is the enable register's
+All figures are on sign-off's parasitics of the release 1.0 layout. In the
+release 1.1 run the latest gate's enable path (``u_port6``) has 741.1 ps of
+slack, its register clocked at 393.5 ps and the gate at 188.1 ps. The loss is
+the enable register's
 clock arrival less the gate's, and the slack is that of the path from the
 enable register into the gate's enable pin.
 
@@ -392,22 +401,22 @@ partition SPEF       ``build/iocb_port/11_final.spef``                     built
 partition LEF        ``build/iocb_port/views/iocb_port.lef``               built, checked
 partition Liberty    ``build/iocb_port/views/iocb_port_{ss,tt,ff}.lib``    built, checked
 partition SDC        ``constraints/iocb_port.{func,shift}.sdc``            source, read by sign-off
-partition SDC func   ``build/iocb_port/views/iocb_port.func.sdc``          checked at SS: 651 ports,
-                                                                           8 exceptions, slacks equal
-partition SDC shift  ``build/iocb_port/views/iocb_port.shift.sdc``         checked at SS: 651 ports,
-                                                                           8 exceptions, slacks equal
+partition SDC func   ``build/iocb_port/views/sdc_*/iocb_port.func.sdc``    checked at SS and FF:
+                                                                           651 ports, 8 exceptions
+partition SDC shift  ``build/iocb_port/views/sdc_*/iocb_port.shift.sdc``   checked at SS and FF:
+                                                                           651 ports, 8 exceptions
 top GDS              ``build/iocb/12_final.gds``                           built, signed off, checked
 top netlist          ``build/iocb/12_final.v``                             built, signed off
 top SPEF             ``build/iocb/12_final.spef``                          built, serves every corner
 top LEF              ``build/iocb/views/iocb.lef``                         built, checked
 top Liberty          ``build/iocb/views/iocb_{ss,tt,ff}.lib``              built, checked, estimate
 top SDC              ``constraints/iocb.{func,shift}.sdc``                 source, read by sign-off
-top SDC func         ``build/iocb/views/iocb.func.sdc``                    checked at SS: 2,429 ports,
-                                                                           8 exceptions, slacks equal
-top SDC shift        ``build/iocb/views/iocb.shift.sdc``                   checked at SS: 2,429 ports,
-                                                                           8 exceptions, slacks equal
+top SDC func         ``build/iocb/views/sdc_*/iocb.func.sdc``              checked at SS and FF:
+                                                                           2,429 ports, 8 exceptions
+top SDC shift        ``build/iocb/views/sdc_*/iocb.shift.sdc``             checked at SS and FF:
+                                                                           2,429 ports, 8 exceptions
 trunk latency table  ``doc/trunk_latency.rst``                             every gate meets 200 ps
-                                                                           (58.9 to 183.4 ps)
+                                                                           (59.2 to 188.1 ps)
 ===================  ====================================================  ==================================
 
 Each GDS is written by the level's final stage with the standard cells'
@@ -443,7 +452,7 @@ arrival of the layout that reads them, through sign-off's SDC helper
 (``at_mean_arrival`` and ``mean_clock_arrival``), which exists only where
 sign-off is installed. The SDC views are the hand-off. ``make sdc-views``
 reads each source through the helper on the level's routed netlist and SPEF
-at SS, as sign-off reads it, and writes it out as plain SDC
+at SS and again at FF, as sign-off reads it, and writes it out as plain SDC
 (``scripts/sdc_views.tcl``). Every budget names its reference pin, the
 register clock pin nearest the mean arrival, and every hold delay that takes
 back the mean arrival is a number. Clocks, uncertainty, case analysis,
@@ -463,43 +472,36 @@ the stream budgets 45 to 49 ps later.
 Our check of the SDC views (``scripts/check_sdc_views.py``, part of ``make
 check-views``) reads each view in a plain OpenSTA session and the source
 through the helper in an OpenROAD session of its own, with the abstracts, at
-SS. Each port's input and output delays (per clock, minimum and maximum, with
+the view's corner. Each port's input and output delays (per clock, minimum and maximum, with
 their reference pins), every exception and case analysis and the other
 constraints must be the same in both, and so must the worst setup and hold
 slack of every port, to within 0.5 ps. The broken copies of the partition's
 functional view have a budget dropped, the helper sourced, a helper call left
 in and a budget moved to a register of the other clock.
 
-The figures in the table come from ``make sdc-views check-views`` with
-``PORT_SDC_VIEWS`` and ``TOP_SDC_VIEWS`` set to ``build/sdc_views``, on the
-routed builds of both levels, so the four views were written beside the views
-folders and not into them. Every port's slack was the same in both sessions to
-within 0.001 ps, and the worst port slacks at SS were these:
+The partition's hold budgets take back the mean clock arrival, which differs
+by corner (195.6 ps at SS and 120.0 ps at FF for ``clk_core`` in the release
+1.1 layout), so each level and mode has a view resolved at SS and one at FF,
+and the SoC reads the view of the corner that it times. Read at FF, a view
+resolved at SS asked up to 73.6 ps more hold at the partition's scan and
+stream inputs than sign-off does. The top's views take no number from the
+arrival and differ between the corners only in their reference pins.
 
-=========================  ===============  ==============
-view                       setup            hold
-=========================  ===============  ==============
-``iocb_port.func.sdc``     10.2 ps          43.4 ps
-``iocb_port.shift.sdc``    1,020.4 ps       48.2 ps
-``iocb.func.sdc``          114.0 ps         34.2 ps
-``iocb.shift.sdc``         257.1 ps         45.0 ps
-=========================  ===============  ==============
+The figures below come from the release 1.1 run (``make signoff`` on a clean
+checkout of c885c00). In every view each port's slack was the same in both
+sessions to within 0.001 ps, and the worst data port slacks were these:
 
-The views are resolved at SS, and sign-off reads the source afresh at each
-corner. At FF it picks other reference pins, and in the partition it takes
-back the FF mean arrival (117.7 ps for ``clk_core`` and 68.2 ps for
-``clk_strm``, against 191.2 and 111.7 ps at SS). Read at FF, the partition's
-views therefore ask 73.6 ps more hold on the core scan inputs and 43.5 ps more
-on the stream inputs and ``scan_in[3]`` than sign-off does. ``make
-check-sdc-views SDC_VIEW_CORNER=FF``, which sets the SS views against the
-source as sign-off reads it at FF, gave a worst hold of -57.3 ps at a data
-port against sign-off's 14.2 ps in function, and -24.9 against 12.4 ps in
-shift. The top's views take no number from the arrival, and their
-port slacks at FF stayed within 2.6 ps of sign-off's reading (worst hold
-14.0 ps against 13.8 ps). The partition's hold at FF should therefore be
-judged from its own sign-off and not from its SDC views. ``make sdc-views
-SDC_VIEW_CORNER=FF`` would write views resolved at FF, but none have been
-built or checked.
+=========================  ===========  ===========  ===========  ===========
+view                       SS setup     SS hold      FF setup     FF hold
+=========================  ===========  ===========  ===========  ===========
+``iocb_port.func.sdc``     7.0 ps       47.6 ps      104.3 ps     14.5 ps
+``iocb_port.shift.sdc``    959.1 ps     55.1 ps      1,040.5 ps   14.9 ps
+``iocb.func.sdc``          146.0 ps     44.1 ps      325.7 ps     11.3 ps
+``iocb.shift.sdc``         506.9 ps     39.7 ps      814.5 ps     9.1 ps
+=========================  ===========  ===========  ===========  ===========
+
+The check reads the router's SPEF, while sign-off extracts its own, so these
+slacks are not sign-off's.
 
 Exceptions in the timing views
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -622,8 +624,10 @@ that gives the flat path's slack, and diff is view less flat. A positive
 diff is pessimistic for a setup or hold time and a latest delay, and a
 negative one for an earliest delay.
 
-The figures come from the layouts built from commit 733a6a9 with the
-router's parasitics (``11_final.spef`` and ``12_final.spef``), in one run of
+The table below was read on the release 1.0 layouts (commit 733a6a9), and the
+exception verdicts above on the same layouts. The release 1.1 run wrote the
+same comparison on its own layouts to ``doc/view_arcs.rst``. The figures come
+with the router's parasitics (``11_final.spef`` and ``12_final.spef``), in one run of
 23 s. At FF six port arcs end at another register than at SS, and
 ``build/view_arcs/view_arcs.rst`` names each.
 
@@ -679,7 +683,7 @@ Known limitations
 -----------------
 
 - **Top utilization.** The top's own area (the die less the partitions) is
-  37.6% used at placement and 38.0% after routing, against a 52% target. The
+  37.8% used at placement in release 1.1, against a 52% target. The
   SRAMs are not turned, because a turned macro would put its devices across
   the fin direction, so the SRAM band is 53 um high along the whole 758 um
   row. The miss is listed as open with that reason (Top-level floorplan,
@@ -702,8 +706,8 @@ Known limitations
   synchronizer as room. At SS the arcs are optimistic by up to 175.3 ps in the
   partition's views and 316.5 ps in the top's (`Reset arcs`_).
 - **Inner partitions are clocked early.** The gates of the inner pairs
-  (``u_port2`` to ``u_port5``) are clocked 71 to 76 ps before those of the outer
-  pairs (107.2 to 107.6 ps against 178.8 to 183.4 ps). The difference is spent
-  from the registers' skew budget, which is why ``clk_core`` spans 87.3 ps of
+  (``u_port2`` to ``u_port5``) are clocked 74 to 83 ps before those of the outer
+  pairs (105.2 to 110.3 ps against 183.9 to 188.1 ps). The difference is spent
+  from the registers' skew budget, which is why ``clk_core`` spans 92.2 ps of
   its 100 ps. Lengthening the inner branches to match would only make the
   inner gates later without making the outer ones earlier.

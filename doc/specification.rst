@@ -520,16 +520,14 @@ line removed would take about 200 cells and 55 registers from a partition,
 which is already below the 26,000 cells planned, so ``LINES`` stays at 32, the
 largest value allowed.
 
-The routed top holds 45,004 cells by sign-off's count, which leaves out taps,
-end caps, fill and macros, against 26,013 synthesized and about 15,000 planned
-(``make top-cells`` on a rebuild of the release 1.0 top, with the release's
-count and cell area). Synthesis was already over the plan, and its 24,801
-remaining cells (7,626 of them the scheduler's logic with its compares against
-the tracker's entries) make up 55% of the count, while the growth after
-synthesis is mostly buffers: 13,719 from repair (5,062 of them on the
-partitions' core-side links), 2,266 at the ports and 2,227 for hold. Note that
-537 of the repair buffers drive nothing, because placement put them on
-``scan_en`` before the scan stitch moved the enable pins onto its own tree.
+The routed top holds 42,879 cells by sign-off's count, which leaves out taps,
+end caps, fill and macros, against 26,032 synthesized and about 15,000 planned
+(``make top-cells`` in the release 1.1 run, held to that run's count). Synthesis
+was already over the plan, and its 25,344 remaining cells (7,660 of them the
+scheduler's logic with its compares against the tracker's entries) make up 59%
+of the count. The growth after synthesis is mostly buffers: 8,939 from repair
+(most of them on the long wires inside the top band and on the partitions'
+core-side links), 4,327 for hold, 2,264 at the ports, and the 700 spare cells.
 
 .. include:: top_cells.rst
 

@@ -24,6 +24,8 @@ port, clock pin at corner  final      +10.8   0     +9.4     2         0    4,69
 top, repeated trunk        final      +103.5  0     +8.8     n/a       0    6,172      ``iocb_trunk_latency.rst``
 first release run          final      +118.8  0     +8.8     43        0    6,185      ``release_1_0.rst``
 release 1.0                signed     +118.8  0     +8.8     43        0    6,185      ``release_1_0.rst``
+top, first with spares     final      +159.4  0     +8.8     n/a       0    5,999      ``release_1_1.rst``
+release 1.1                signed     +155.8  0     +6.5     n/a       0    6,013      ``release_1_1.rst``
 =========================  =========  ======  ====  =======  ========  ===  =========  ==============================
 
 From the partition's corner clock pin on, overflow is the global router's
@@ -31,6 +33,10 @@ last count in tracks, which detailed routing then cleared. The first release
 run failed only the top's slew check (``release_1_0.rst``), and the top with
 double-spaced trunk wires failed only ``levels``, which read a partition
 report that was then out of date.
+
+The first top with spare cells failed only sign-off's clocks check (17
+register clock pins over 60 ps of slew), which the routed ECO's clock slew
+rounds fixed (``release_1_1.rst``).
 
 ``signoff.csv`` holds the figures of the last recorded sign-off run of each
 level, which sign-off's record check compares against.
