@@ -6,6 +6,22 @@ and of its partition ``iocb_port``, with the outcome wherever two requests can
 meet on one address or one resource. The testbench and the reference model are
 written from this page and from the specification.
 
+Revisions
+---------
+
+Two revisions of the top level are built from the same sources. Revision A
+is release 1.1. Revision B is release 1.2 and differs from A only at the top
+level, in four places, each marked below:
+
+- ID reads 0x10CB0101 in place of 0x10CB0100.
+- An APB write whose ``apb_pstrb`` is not all ones answers
+  ``apb_pslverr`` = 1. It still changes nothing.
+- A request resent after a retry (AllowRetry = 0) carries QoS 15.
+- STATUS[11] RETRIED is set by a RetryAck.
+
+The partition ``iocb_port`` is the same in both revisions. The low byte of ID
+is the revision number (0 for A, 1 for B), so software can tell them apart.
+
 Conventions
 -----------
 
@@ -73,7 +89,7 @@ CHI request-node port (``chi_``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The bridge is an RN-I with the TXREQ, RXRSP and TXDAT channels of AMBA CHI
-revision B, a node ID width of 7 bits, a 44-bit address and a 256-bit data bus.
+Issue B, a node ID width of 7 bits, a 44-bit address and a 256-bit data bus.
 
 =========================  =====  =====  ======================================
 port                       dir    width  description
@@ -233,7 +249,7 @@ Request flit (117 bits)
 =========  =============  ======================================================
 bits       field          value
 =========  =============  ======================================================
-[3:0]      QoS            15 for an urgent line, 8 otherwise
+[3:0]      QoS            15 for an urgent line, 8 otherwise; revision B: 15 on a resend
 [10:4]     TgtID          HOME.HN0 or HOME.HN1, chosen by address bit HOME.BIT
 [17:11]    SrcID          NODE.ID
 [25:18]    TxnID          tracker entry, 0 to 15
@@ -312,9 +328,11 @@ either order. After DBIDResp or CompDBIDResp the bridge sends the two data
 flits, DataID 0 then 2, in consecutive cycles when it has data credits. From a
 DBIDResp or CompDBIDResp on the pins to the first data flit on the pins takes
 six core cycles when no other line is waiting for its data and two data
-credits are free. Data flits and a resend carry the QoS of the line's first
-request. The
-tracker entry is freed once both Comp and the second data flit have happened,
+credits are free. Data flits carry the QoS of the line's first request, in
+both revisions. In revision A a resend after a retry carries that QoS too. In
+revision B a resend carries QoS 15 whatever the line's urgency was at its
+pick, so that a retried write is not held back a second time. The tracker
+entry is freed once both Comp and the second data flit have happened,
 and the line's stream is then told that its line has completed.
 
 Retry
@@ -436,7 +454,7 @@ APB registers
 ========  ==============  =========  ==========  ============================================================
 address   name            bits       reset       description
 ========  ==============  =========  ==========  ============================================================
-0x000     ID              31:0       0x10CB0100  read only
+0x000     ID              31:0       see below   read only, 0x10CB0100 in revision A, 0x10CB0101 in B
 0x004     NODE.ID         6:0        0x01        own node ID (SrcID)
 0x008     HOME.HN0        6:0        0x10        home node for address bit HOME.BIT = 0
 0x008     HOME.HN1        14:8       0x11        home node for address bit HOME.BIT = 1
@@ -450,13 +468,20 @@ address   name            bits       reset       description
 
 STATUS bits: [0] TX_RUN (transmit link runs), [1] RX_RUN (receive link runs),
 [2] RXSACTIVE (``chi_rxsactive``), [3] CFG_VALID (the core holds a copy),
-[8] UNEXPECTED, [9] RESP_ERR, [10] GRANT_UNKNOWN. Bits 8 to 10 are sticky and
-cleared only by ``rst_core_n``. STATUS is sampled across clock domains, so a
-bit is seen within four ``pclk`` cycles of its event.
+[8] UNEXPECTED, [9] RESP_ERR, [10] GRANT_UNKNOWN, and in revision B [11]
+RETRIED. RETRIED is set by every RetryAck flit taken from RXRSP, whether an
+entry expected it or not, and reads 0 in revision A. Bits 8 to 11 are sticky
+and cleared only by ``rst_core_n``, so ``presetn`` alone leaves them set.
+STATUS is sampled across clock domains, so a bit is seen within four ``pclk``
+cycles of its event. For RETRIED the event is the RetryAck on the pins.
 
 An access to an address not listed answers ``apb_pslverr`` = 1 and changes
 nothing. A write to ID or STATUS answers ``apb_pslverr`` = 1. A write with
-``apb_pstrb`` not all ones changes nothing and answers OKAY.
+``apb_pstrb`` not all ones changes nothing. It answers OKAY in revision A and
+``apb_pslverr`` = 1 in revision B, because a write dropped without an error
+hides a software fault. Where a write has a partial strobe and also goes to
+an unlisted address or a read-only register, the answer is
+``apb_pslverr`` = 1 in both revisions.
 
 Partition ports (``iocb_port``)
 -------------------------------

@@ -1,5 +1,12 @@
 // Top level: eight port partitions, the line store and the commit engine
-module iocb (
+`ifndef IOCB_REVISION
+`define IOCB_REVISION 0
+`endif
+
+module iocb #(
+  // Design revision, the ID register's low byte: 0 is A, 1 is B
+  parameter logic [7:0] REVISION = 8'(`IOCB_REVISION)
+) (
   input  logic           strm0_awvalid,
   output logic           strm0_awready,
   input  logic [3:0]     strm0_awid,
@@ -265,6 +272,8 @@ module iocb (
   logic                  status_unexpected;
   logic                  status_resp_err;
   logic                  status_grant_unknown;
+  logic                  retry_received;
+  logic                  core_retried;
 
   // Reset synchronizers
   iocb_reset_sync u_reset_sync_core (
@@ -805,7 +814,9 @@ module iocb (
   );
 
   // Commit engine
-  iocb_commit u_commit (
+  iocb_commit #(
+    .REVISION (REVISION)
+  ) u_commit (
     .clk_core             (clk_core),
     .clk_sched            (clk_sched),
     .rst_n                (rst_core_sync_n),
@@ -839,6 +850,7 @@ module iocb (
     .status_unexpected    (status_unexpected),
     .status_resp_err      (status_resp_err),
     .status_grant_unknown (status_grant_unknown),
+    .retry_received       (retry_received),
     .chi_txlinkactivereq  (chi_txlinkactivereq),
     .chi_txlinkactiveack  (chi_txlinkactiveack),
     .chi_rxlinkactivereq  (chi_rxlinkactivereq),
@@ -860,7 +872,9 @@ module iocb (
   );
 
   // Registers and configuration copy
-  iocb_apb_regs u_apb_regs (
+  iocb_apb_regs #(
+    .REVISION (REVISION)
+  ) u_apb_regs (
     .clk           (pclk),
     .rst_n         (rst_apb_sync_n),
     .psel          (apb_psel),
@@ -884,10 +898,13 @@ module iocb (
     .copy_ack      (copy_ack),
     .core_rst_n    (rst_core_pclk_n),
     .core_up       (core_up),
-    .core_status   (core_status)
+    .core_status   (core_status),
+    .core_retried  (core_retried)
   );
 
-  iocb_cfg_sync u_cfg_sync (
+  iocb_cfg_sync #(
+    .REVISION (REVISION)
+  ) u_cfg_sync (
     .clk           (clk_core),
     .rst_n         (rst_core_sync_n),
     .copy_request  (copy_request),
@@ -915,8 +932,10 @@ module iocb (
     .unexpected    (status_unexpected),
     .resp_err      (status_resp_err),
     .grant_unknown (status_grant_unknown),
-    .core_up       (core_up),
-    .core_status   (core_status)
+    .retry_received (retry_received),
+    .core_up        (core_up),
+    .core_status   (core_status),
+    .core_retried  (core_retried)
   );
 
 endmodule

@@ -4,7 +4,9 @@
 // running (writes). A copy is requested after APB reset, after the core comes
 // up and after every register write, by a four-phase handshake that starts
 // only when the previous acknowledge has been seen low.
-module iocb_apb_regs (
+module iocb_apb_regs #(
+  parameter logic [7:0] REVISION = 8'd0
+) (
   input  logic             clk,
   input  logic             rst_n,
 
@@ -34,10 +36,18 @@ module iocb_apb_regs (
   input  logic             copy_ack,
   input  logic             core_rst_n,
   input  logic             core_up,
-  input  logic [6:0]       core_status
+  input  logic [6:0]       core_status,
+  // Read only from revision B on
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic             core_retried
+  /* verilator lint_on UNUSEDSIGNAL */
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h10CB_0100;
+  localparam logic [31:0] ID_VALUE = {24'h10CB_01, REVISION};
+
+  // Revision B answers a write with a partial strobe with PSLVERR and adds
+  // STATUS[11].
+  localparam logic STROBE_ERROR = (REVISION >= 8'd1);
 
   localparam logic [3:0] WORD_ID      = 4'd0;
   localparam logic [3:0] WORD_NODE    = 4'd1;
@@ -48,6 +58,7 @@ module iocb_apb_regs (
   logic        copy_ack_sync;
   logic        core_up_sync;
   logic [6:0]  status_sync;
+  logic        retried_sync;
   logic        core_up_q;
   logic        core_ready;
   logic        copy_pending_q;
@@ -66,6 +77,7 @@ module iocb_apb_regs (
   logic        address_valid;
   logic        read_only;
   logic        access_error;
+  logic        strobe_error;
   logic        write_commit;
   logic [31:0] read_value;
 
@@ -90,6 +102,16 @@ module iocb_apb_regs (
     .q   (status_sync)
   );
 
+  if (REVISION >= 8'd1) begin : g_retried
+    iocb_sync u_sync_retried (
+      .clk (clk),
+      .d   (core_retried),
+      .q   (retried_sync)
+    );
+  end else begin : g_no_retried
+    assign retried_sync = 1'b0;
+  end
+
   // The core counts as ready one cycle after it is seen up, so that the copy
   // request of a core release is pending before any write can complete. Its
   // reset, synchronized to pclk, stops transfers at once, because core_up
@@ -110,6 +132,7 @@ module iocb_apb_regs (
   assign address_valid = (paddr[11:6] == 6'd0) & (word <= WORD_STATUS);
   assign read_only = (word == WORD_ID) | (word == WORD_STATUS);
   assign access_error = ~address_valid | (pwrite & read_only);
+  assign strobe_error = STROBE_ERROR & pwrite & (pstrb != 4'hF);
 
   always_comb begin
     read_value = '0;
@@ -131,6 +154,7 @@ module iocb_apb_regs (
       WORD_STATUS: begin
         read_value[3:0] = status_sync[3:0];
         read_value[10:8] = status_sync[6:4];
+        read_value[11] = retried_sync;
       end
       default: begin
         read_value[12:0] = stream_budget[stream];
@@ -153,7 +177,7 @@ module iocb_apb_regs (
       prdata_q <= '0;
     end else begin
       pready_q <= pready_d;
-      pslverr_q <= pready_d & access_error;
+      pslverr_q <= pready_d & (access_error | strobe_error);
       if (pready_d & ~pwrite & ~access_error) begin
         prdata_q <= read_value;
       end else begin

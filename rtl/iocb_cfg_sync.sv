@@ -4,7 +4,9 @@
 // flip-flops, which hold still while the request is up, and the acknowledge is
 // raised until the request falls. cfg_valid is low from core reset to the
 // first copy after it.
-module iocb_cfg_sync (
+module iocb_cfg_sync #(
+  parameter logic [7:0] REVISION = 8'd0
+) (
   input  logic             clk,
   input  logic             rst_n,
 
@@ -35,8 +37,13 @@ module iocb_cfg_sync (
   input  logic             unexpected,
   input  logic             resp_err,
   input  logic             grant_unknown,
+  // Read only from revision B on
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic             retry_received,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic             core_up,
-  output logic [6:0]       core_status
+  output logic [6:0]       core_status,
+  output logic             core_retried
 );
 
   logic request_sync;
@@ -112,5 +119,22 @@ module iocb_cfg_sync (
 
   assign core_up = up_q;
   assign core_status = {status_q[5:3], valid_q, status_q[2:0]};
+
+  // RETRIED, sticky until core reset (revision B)
+  if (REVISION >= 8'd1) begin : g_retried
+    logic retried_q;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        retried_q <= 1'b0;
+      end else if (retry_received) begin
+        retried_q <= 1'b1;
+      end
+    end
+
+    assign core_retried = retried_q;
+  end else begin : g_no_retried
+    assign core_retried = 1'b0;
+  end
 
 endmodule

@@ -1,5 +1,7 @@
 // Commit engine: scheduler, tracker and read path behind the scheduler gate, CHI link on the core clock
-module iocb_commit (
+module iocb_commit #(
+  parameter logic [7:0] REVISION = 8'd0
+) (
   input  logic                  clk_core,
   input  logic                  clk_sched,
   input  logic                  rst_n,
@@ -44,6 +46,7 @@ module iocb_commit (
   output logic                  status_unexpected,
   output logic                  status_resp_err,
   output logic                  status_grant_unknown,
+  output logic                  retry_received,
 
   // CHI port
   output logic                  chi_txlinkactivereq,
@@ -150,7 +153,9 @@ module iocb_commit (
     .response_flit       (response_flit)
   );
 
-  iocb_commit_sched u_sched (
+  iocb_commit_sched #(
+    .REVISION (REVISION)
+  ) u_sched (
     .clk_core       (clk_core),
     .clk_sched      (clk_sched),
     .rst_n          (rst_n),
@@ -238,6 +243,9 @@ module iocb_commit (
     .status_resp_err      (status_resp_err),
     .status_grant_unknown (status_grant_unknown)
   );
+
+  // RetryAck seen, for STATUS
+  assign retry_received = response_opcode[4'h3];
 
   iocb_read_path u_read_path (
     .clk_sched        (clk_sched),

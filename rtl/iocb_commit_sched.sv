@@ -6,7 +6,9 @@
 // the next stream round-robin, writes the tracker, sends the request and pops
 // the stream. Resends after a retry take the request channel in any cycle
 // without a pick.
-module iocb_commit_sched (
+module iocb_commit_sched #(
+  parameter logic [7:0] REVISION = 8'd0
+) (
   input  logic                  clk_core,
   input  logic                  clk_sched,
   input  logic                  rst_n,
@@ -57,6 +59,8 @@ module iocb_commit_sched (
   output logic                  request_send,
   output logic [116:0]          request_flit
 );
+
+  localparam logic RESEND_QOS_TOP = (REVISION >= 8'd1);
 
   // Offer copies
   logic [7:0]            head_valid_q;
@@ -145,6 +149,7 @@ module iocb_commit_sched (
   logic                  resend_full;
   logic [33:0]           resend_addr;
   logic [15:0]           resend_open;
+  logic                  request_qos_top;
 
   // 14-bit a + b + carry_in, with the upper half formed for both carries
   // out of the lower half to shorten the carry chain
@@ -468,7 +473,9 @@ module iocb_commit_sched (
   assign request_addr = (alloc_addr & {34{pick_open_q}}) | resend_addr;
   assign request_pcrd_type = resend_type & {4{!pick_select_q}};
 
-  assign request_flit[3:0] = request_urgent ? 4'd15 : 4'd8;
+  // From revision B on, a resend (AllowRetry low) goes at QoS 15.
+  assign request_qos_top = request_urgent | (RESEND_QOS_TOP & !pick_now_q);
+  assign request_flit[3:0] = request_qos_top ? 4'd15 : 4'd8;
   assign request_flit[10:4] = request_home ? cfg_hn1 : cfg_hn0;
   assign request_flit[17:11] = cfg_node_id;
   assign request_flit[25:18] = {4'd0, request_txn};
