@@ -1,9 +1,9 @@
 # Synthesis of one level: gatesyn tools/synth.tcl -top NAME -out DIR -sdc FILE
-#   [-blackbox "MODULES"] [-lib "LIBERTY"] [-files "SOURCES"] [-threads N]
+#   [-blackbox "MODULES"] [-lib "LIBERTY"] [-files "SOURCES"] [-defines "NAME=VALUE ..."] [-threads N]
 
-set options [dict create -blackbox {} -lib {} -files {rtl/*.sv} -threads 6]
+set options [dict create -blackbox {} -lib {} -files {rtl/*.sv} -defines {} -threads 6]
 foreach {name value} $argv {
-  if {$name ni {-top -out -sdc -blackbox -lib -files -threads}} {
+  if {$name ni {-top -out -sdc -blackbox -lib -files -defines -threads}} {
     error "synth.tcl: unknown option $name"
   }
   dict set options $name $value
@@ -56,7 +56,9 @@ set_design_rules -same_polarity
 
 set blackboxes {}
 foreach module [dict get $options -blackbox] { lappend blackboxes -blackbox $module }
-read_rtl -top $top {*}$blackboxes [glob {*}[dict get $options -files]]
+set defines {}
+foreach define [dict get $options -defines] { lappend defines -define $define }
+read_rtl -top $top {*}$blackboxes {*}$defines [glob {*}[dict get $options -files]]
 
 read_sdc -read_dir /opt/signoff [dict get $options -sdc]
 
