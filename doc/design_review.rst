@@ -276,3 +276,76 @@ reviewer worked, with the answer from the design.
      - Filled with the budget and the release run's figures.
      - the specification's clocking section
      - done
+
+Revision B
+----------
+
+Revision B changes the top level's function in four places and is made in
+the metal layers alone (see the specification). The cases below were worked
+through that change before its patch was made, each with the fix that the
+specification now gives and the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 27 22 8
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - RB-1
+     - A RetryAck that no entry expects arrives while no line is offered or
+       outstanding, so the scheduler's regional gate is closed. A RETRIED flop
+       on that branch never sees the edge and the bit stays 0.
+     - high
+     - The sticky flop is a spare of the CHI region, whose flops are on the
+       ungated clk_core branch, like the response registers that feed it.
+     - ``make revb-clock-check`` (branch traced in the netlist, clock edges
+       asserted in gate-level simulation), bench run ``credits``
+     - open
+   * - RB-2
+     - RETRIED is set in the core and read in pclk. A bit taken through
+       logic, or a synchronizer whose first stage also feeds the read mux,
+       can be seen half set.
+     - medium
+     - The sticky flop's output goes straight into a two-stage synchronizer
+       of spare flops on pclk, and only the second stage feeds PRDATA[11].
+       The crossing is listed in revision B's configuration.
+     - sign-off's crossings check on revision B
+     - open
+   * - RB-3
+     - A write with a partial strobe to an unlisted address, or to ID or
+       STATUS, fits both the old error rule and the new one.
+     - low
+     - It answers PSLVERR = 1 in both revisions, and nothing changes.
+     - bench run ``apb``
+     - open
+   * - RB-4
+     - A retried line's data flits would take QoS 15 if they read the
+       resend's QoS, so a line's flits would carry two QoS values.
+     - medium
+     - Only the request flit of a resend carries QoS 15. The data flits keep
+       the QoS of the line's first request, which the tracker holds.
+     - bench run ``fence_retry``
+     - open
+   * - RB-5
+     - ``presetn`` alone resets the register file. Were RETRIED on the APB
+       reset, software would lose the record of a retry on every APB reset.
+     - low
+     - RETRIED is cleared by the core reset alone. Its pclk stages have no
+       reset and follow the core flop within two pclk cycles.
+     - bench run ``reset_alone``
+     - open
+   * - RB-6
+     - The spare flops carry the RVT flop, not the LVT one that the spare
+       groups were built with, and the patch's cells are x1 gates up to
+       40 um from their loads. A patched path on clk_core can then miss
+       setup at SS or hold at FF.
+     - medium
+     - Each patched register's slack is compared with revision A's at SS
+       and FF. The patch is placed on groups within 40 um of its loads and
+       routed on M2 to M5.
+     - sign-off's slack check on revision B; the patch's endpoint table
+     - open

@@ -679,6 +679,48 @@ arc                                      synchronizer                           
 ``presetn`` at ``pclk``                  ``u_reset_sync_apb.shift_q[1]``           -75.2  14.1   -89.3   -49.7  4.3    -54.0
 =======================================  ========================================  =====  =====  ======  =====  =====  ======
 
+Revision B
+----------
+
+Revision B (release 1.2) is revision A's final layout with a change in the
+metal layers alone. The partition and its views are the same files in both
+revisions, and so are the top's LEF, pins and outline. Only the top's GDS,
+netlist, SPEF, Liberty views and SDC views are built again.
+
+What changes at the ports
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+==============================  ===============================================
+port behaviour                  revision B (revision A)
+==============================  ===============================================
+ID (APB 0x000)                  0x10CB0101 (0x10CB0100)
+``apb_pslverr`` on a write      1 when ``apb_pstrb`` is not all ones, and the
+                                write changes nothing (OKAY, nothing changes)
+QoS of a resent request         15 on a request with AllowRetry 0 (the line's
+                                first QoS); data flits keep the first QoS in
+                                both
+STATUS[11] RETRIED              set by every RetryAck, cleared only by
+                                ``rst_core_n`` (reads 0)
+==============================  ===============================================
+
+Every other port, budget and timing arc is meant to stay as in revision A.
+The Liberty views of revision B are built from its own layout, so their arcs
+from ``apb_paddr``, ``apb_pstrb`` and ``apb_pwrite``, and into the request
+flit's QoS bits, carry the patch's cells.
+
+Masks
+~~~~~
+
+The patch changes M1 to M5 and V1 to V4, and nothing else: devices, cells,
+thresholds, placement and fill are revision A's, and V0, V5 to V9 and M6 to
+M9 are held to revision A's shapes by sign-off's frozen check. It uses 20
+spare cells in 10 groups and reroutes 50 nets, 20 of them new. The spares
+used and left in each region come from ``make check-revb-spares``, and the
+table of the patch's cells, the nets that they join and the slack into each
+patched register is generated from the patch (``doc/revb_patch.rst``).
+
+.. include:: revb_patch.rst
+
 Known limitations
 -----------------
 

@@ -127,11 +127,15 @@ port               dir    width  description
 ``apb_pwrite``     in     1
 ``apb_paddr``      in     12     byte address, bits [1:0] ignored
 ``apb_pwdata``     in     32
-``apb_pstrb``      in     4      only all ones writes, other values are ignored
+``apb_pstrb``      in     4      only all ones writes, see the register rules
 ``apb_prdata``     out    32
 ``apb_pready``     out    1
 ``apb_pslverr``    out    1
 =================  =====  =====  ==============================================
+
+``apb_pslverr`` and ``apb_prdata`` are driven low in every cycle in which
+``apb_pready`` is low, so they are non-zero only in the last cycle of a
+transfer.
 
 AXI4 stream port behaviour
 --------------------------

@@ -559,3 +559,100 @@ column, and its height a partition, the SRAM band and the strips around them
 out at 5:1 with the same core area. The top's own area (the die less the
 partitions) holds its cells and SRAMs at well under 52%, because the SRAMs are
 not turned (see Floorplan), and that miss is listed.
+
+Revision B
+----------
+
+Revision B is release 1.2. It changes four things at the top level, all seen
+at the APB and CHI ports (the interface document marks each): ID reads
+0x10CB0101, a write with a partial strobe answers PSLVERR, a request resent
+after a retry goes at QoS 15, and STATUS[11] (RETRIED) records that a
+RetryAck arrived. The partition, the floorplan and every cell of release 1.1
+stay as they are. Revision B is made in the metal layers alone, on the spare
+cells, as it would be after a tape-out.
+
+Both revisions in one source
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top has a parameter ``REVISION`` (the ID's low byte, 0 for A and 1 for
+B), whose default comes from the macro ``IOCB_REVISION``. Revision A's design
+file (``design.json``) leaves the macro undefined, and revision B's
+(``designs/iocb_revb.json``) defines it as 1, so that synthesis, the bench,
+coverage and mutants each see one revision. Every new register and term
+stands under a ``REVISION`` condition in ``iocb_apb_regs``, ``iocb_cfg_sync``
+and ``iocb_commit_sched``.
+
+We chose a parameter over a second copy of the RTL because both revisions
+stay in use: one source keeps a later fix from reaching one revision and not
+the other, and the difference reads in one place. Under ``REVISION`` = 0 the
+elaborated design is the one of release 1.1, so revision A's synthesized
+netlist is the same file, byte for byte, and its layout and sign-off record
+rebuild unchanged.
+
+RTL of revision B
+~~~~~~~~~~~~~~~~~
+
+==========================  ===================================================
+change                      where
+==========================  ===================================================
+ID 0x10CB0101               ``ID_VALUE`` takes ``REVISION`` as its low byte
+PSLVERR on partial strobe   ``pslverr_q`` takes ``pready_d`` and (access error
+                            or a write whose ``pstrb`` is not all ones)
+QoS 15 on a resend          request flit [3:0] is 15 when the line is urgent
+                            or the send is a resend (``pick_now_q`` low)
+RETRIED                     ``u_cfg_sync.g_retried.retried_q`` on the ungated
+                            ``clk_core``, set by the RetryAck opcode register
+                            of the CHI link, cleared by the core reset, and a
+                            two-stage ``iocb_sync`` into ``pclk``
+==========================  ===================================================
+
+RETRIED sits on the ungated core clock because a RetryAck can arrive while
+the scheduler's regional gate is closed (one that no entry expects, for
+example), like every response that the CHI link registers.
+
+The patch
+~~~~~~~~~
+
+The patch comes from the two revisions' synthesized netlists. Random states
+and then a proof (``scripts/revision_diff.py``, ``make revision-diff``) find
+the registers whose fan-in cones differ: PRDATA bits 0 and 11, PSLVERR and
+request flit bits 0 to 2, and the three RETRIED registers, which are new.
+Each change was then mapped by hand onto the spare groups nearest the
+registers, into the table ``flow/iocb_revb/patch.tsv``. A row gives a pin and
+the net that it joins, by reference to revision A's connections. Where a
+term that the patch needs already stands in revision A's logic (the read
+enable, the word decodes, the send and AllowRetry terms), the patch reads it
+there, so that the 20 spare cells used stay within 10 groups. The kit has no
+2:1 mux, and each OR of an old term with a new one is an AO22 with its first
+pair on the old term.
+
+The patch stage (``flow/iocb_revb/patch.tcl``) reads revision A's final DEF,
+makes the table's edits and stops if a used spare keeps an input on its tie
+or a net of the patch has wiring above M5. Every net outside the patch then
+becomes special wiring in a scratch session, so that the router can neither
+rip it up nor move it, and the patch's 50 nets are routed alone on M2 to M5.
+Their connections and wiring are taken back into revision A's DEF
+(``scripts/splice_def.py``), and every other line stays as it was.
+``flow/iocb_revb/final.tcl`` writes the final database, netlist, SPEF and GDS.
+
+Sign-off's frozen check holds revision B to revision A's final layout:
+ports, pins, pin order, outline, placement, base layers and clock tree, and
+V0, V5 to V9 and M6 to M9 shape by shape. The patch changes M1 to M5 and V1
+to V4 (the masks of its pin landings, wires and vias) and no other layer.
+
+Spare flops
+~~~~~~~~~~~
+
+The spare groups were built with DFFHQNx1_ASAP7_75t_L, but the spare flops
+of the top's layout are DFFHQNx1_ASAP7_75t_R. The clock tree stage's
+``repair_timing`` sizes every cell that it may touch before routing, for
+slack and area, and the spare flop is the one cell of a group that is left
+free (the tree builder stops on a flop that it may not touch). The top's
+list of cells kept out of repair does not bar the RVT and SLVT flops, as the
+partition's does, so the repair took the RVT flop, which has no path to
+time. It should not have. The plan keeps registers LVT, and an RVT flop has
+a slower clock-to-output, which a patched path on ``clk_core`` must absorb.
+In revision B the RVT flops meet their setup and hold with margin (RB-6), so
+the patch uses them as they are, since a change of threshold is a change of
+the base layers. A later release that rebuilds the base should add
+``DFFHQN*_ASAP7_75t_R`` and ``DFFHQN*_ASAP7_75t_SL`` to the top's list.

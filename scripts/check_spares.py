@@ -109,12 +109,18 @@ def main():
     parser.add_argument("--limit", type=float, default=25.0, help="um from a region cell to a group")
     parser.add_argument("--level", required=True)
     parser.add_argument("--table", help="reStructuredText table of the groups to write")
+    parser.add_argument("--used", help="cells that a metal-only patch uses, one a line (its first word)")
     options = parser.parse_args()
 
     sizes = read_lef_sizes(options.lef)
     units, components, nets = read_def(options.def_file)
     groups, region_cells = read_report(options.report)
     faults = []
+    used = set()
+    if options.used:
+        used = {line.split()[0] for line in open(options.used) if line.strip()}
+        for name in sorted(used - set(components)):
+            faults.append("%s is listed as used but is not in the layout" % name)
 
     def centre(name):
         master, place = components[name]
@@ -150,6 +156,14 @@ def main():
                 continue
             area += sizes[master][0] * sizes[master][1]
             points.append(centre(name))
+            if name in used:
+                # A used spare takes every input from the patch and drives a net.
+                for pin, net, count in pins_on.get(name, []):
+                    if pin != "CLK" and net == group + "_low":
+                        faults.append("%s is used, but pin %s stays on the tie" % (name, pin))
+                if not [pin for pin, net, count in pins_on.get(name, []) if pin in ("Y", "QN", "Q")]:
+                    faults.append("%s is used, but drives no net" % name)
+                continue
             for pin, net, count in pins_on.get(name, []):
                 if pin == "CLK":
                     continue
@@ -192,6 +206,12 @@ def main():
         distance, name = worst[region]
         print("  region %-10s %3d groups  %6d cells  farthest %5.1f um (%s)" % (
             region, count, counted[region], distance, name))
+        if options.used:
+            spares = [cell for group, value in groups.items() if value == region for cell in members.get(group, [])]
+            taken = sorted(cell for cell in spares if cell in used)
+            touched = sorted({cell.rsplit("_", 2)[0] for cell in taken})
+            print("  region %-10s %3d spare cells used, %3d left; groups touched: %s" % (
+                region, len(taken), len(spares) - len(taken), ", ".join(touched) or "none"))
         if distance > options.limit:
             faults.append("region %s: %s is %.1f um from the nearest group (limit %.1f)" % (
                 region, name, distance, options.limit))

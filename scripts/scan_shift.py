@@ -386,7 +386,7 @@ class Design:
             if cell in self.modules:
                 yield from self.plain_flops(scope + (number,))
             elif PLAIN_FLOP.match(cell):
-                yield self.name_of(scope + (number,)), name.replace("\\", ""), cell
+                yield self.name_of(scope + (number,)), name.replace("\\", ""), cell, pins
 
     def trace(self, chain):
         """Flops that the netlist connects from scan_in[chain], and where the chain ends."""
@@ -559,11 +559,15 @@ def structure(design, chains):
 
     # Flops outside the chains
     # Spare flops are kept free for metal-only fixes, and the reset
-    # synchronizers have an asynchronous clear and no scan twin. Any other
-    # flop without a scan input is a fault.
-    spare, reset, other = 0, 0, []
-    for name, leaf, cell in design.plain_flops():
-        if leaf.startswith("spare_"):
+    # synchronizers have an asynchronous clear and no scan twin. A spare flop
+    # whose D has left its tie serves a metal-only patch, and stays out of
+    # the chains because the spare cell has no scan input. Any other flop
+    # without a scan input is a fault.
+    spare, reset, other, used = 0, 0, [], []
+    for name, leaf, cell, pins in design.plain_flops():
+        if leaf.startswith("spare_") and not any(str(net).endswith("_low") for net in pins.get("D", [])):
+            used.append(leaf)
+        elif leaf.startswith("spare_"):
             spare += 1
         elif RESET_FLOP.match(cell):
             reset += 1
@@ -571,6 +575,9 @@ def structure(design, chains):
             other.append(name)
     outside = "flops outside the chains: %d spare flops (spare_*, kept free for metal-only fixes), " \
               "%d reset synchronizer flops (asynchronous clear, no scan twin)" % (spare, reset)
+    if used:
+        outside += ", %d spare flops used by a metal-only patch (%s; the spare cell has no scan input, " \
+                   "so a patch cannot stitch it)" % (len(used), ", ".join(sorted(used)))
     if other:
         coverage.append("%d flops without a scan input that are neither spares nor reset synchronizers (first %s)"
                         % (len(other), other[0]))
