@@ -103,17 +103,16 @@ check-views:
 	exit $$status
 
 # Revision B's views: the same checks, its SDC views, and its abstract equal
-# to revision A's but for the writer's header line
+# to revision A's but for comments and the order of pins and shapes (the
+# database read from DEF lists the supply pins first). The equality check
+# must find two broken copies of the abstract unequal.
 .PHONY: check-revb-views
 check-revb-views:
 	@status=0; \
 	$(PYTHON_EXE) scripts/check_views.py $(REVB_VIEWS_CHECKED) || status=1; \
 	$(MAKE) --no-print-directory check-top-sdc-views-all TOP_RESULTS=$(REVB_RESULTS) SDC_VIEWS_LABEL=revb || status=1; \
-	if diff -q <(grep -v '^#' $(TOP_RESULTS)/views/iocb.lef) <(grep -v '^#' $(REVB_RESULTS)/views/iocb.lef) > /dev/null; then \
-	  echo "REVB LEF EQUAL to revision A's"; \
-	else \
-	  echo "REVB LEF DIFFERS from revision A's"; status=1; \
-	fi; \
+	python3 scripts/same_lef.py $(TOP_RESULTS)/views/iocb.lef $(REVB_RESULTS)/views/iocb.lef || status=1; \
+	python3 tests/cases/same_lef_broken.py $(TOP_RESULTS)/views/iocb.lef --out build/lef_broken || status=1; \
 	exit $$status
 
 check-views-broken:
@@ -408,4 +407,4 @@ revb-checks:
 
 clean:
 	rm -rf build/iocb_port build/iocb build/iocb_revb build/signoff build/model build/equivalence build/views_broken \
-	  build/sdc_views build/spares_broken build/view_arcs build/top_cells build/flat_timing build/scan_shift build/flat_timing_revb build/scan_shift_revb build/random_start_revb build/revb_clock_check
+	  build/sdc_views build/spares_broken build/view_arcs build/top_cells build/flat_timing build/scan_shift build/flat_timing_revb build/scan_shift_revb build/random_start_revb build/revb_clock_check build/lef_broken
