@@ -66,6 +66,74 @@ unique among live writes, so the data flits must take the DBID rather than
 the TxnID. A write is applied to the
 memory once Comp has been sent and both data flits have arrived.
 
+Revisions
+~~~~~~~~~
+
+The bench expects the revision that the macro ``IOCB_TB_REVISION`` names,
+else ``IOCB_REVISION``, which revision B's design file defines for the RTL
+and the bench alike, else revision A. The reference model takes from it the
+ID value, the answer to a write with a partial strobe and the QoS of a
+resend. It also predicts STATUS[11] RETRIED for every STATUS read: 0 in
+revision A, and in B 0 until the first RetryAck that the bridge takes after
+the last release of ``rst_core_n`` and 1 from 40 ns (four ``pclk`` periods)
+after it. A read inside those 40 ns, or within 40 ns of the release of
+``rst_core_n``, is not judged. A RetryAck is timed at the core edge on which
+the bridge takes it from RXRSP.
+
+The revision checks sit in four of the existing runs:
+
+=================  ==============================  ==============================
+run                revision A                      revision B
+=================  ==============================  ==============================
+``apb``            ID reads 0x10CB0100             ID reads 0x10CB0101
+``apb``            a write with each of the 15     the same writes answer
+                   partial strobes (0 included)    PSLVERR = 1 and leave the
+                   to NODE, HOME, FLUSH, STREAM0   registers unchanged
+                   and STREAM7 answers OKAY and
+                   leaves the register unchanged
+``apb``            a partial strobe to ID, STATUS  the same
+                   or an unlisted address answers
+                   PSLVERR = 1
+``fence_retry``    RETRIED reads 0 after the core  RETRIED reads 0 after the core
+                   reset, 40 ns after the          reset, then 1 on the first
+                   RetryAck and after later lines  read 40 ns after the RetryAck
+                                                   and after later lines
+``fence_retry``    the stream 2 line, first sent   the same line is resent with
+                   with QoS 8, is resent with      QoS 15
+                   QoS 8
+``credits``        a RetryAck for an entry with    the same RetryAck also sets
+                   no write outstanding sets       RETRIED, seen on the first
+                   UNEXPECTED and leaves RETRIED   read 40 ns after it
+                   at 0
+``reset_alone``    RETRIED reads 0 throughout      RETRIED reads 1 before and
+                                                   after an APB reset alone,
+                                                   after a second APB reset and
+                                                   later traffic, and 0 after
+                                                   the last core reset
+every run          a resend keeps its line's       a resend has QoS 15
+                   first QoS
+every run          the data flits keep the line's  the same
+                   first QoS
+=================  ==============================  ==============================
+
+In ``reset_alone`` the random retries stop before the APB reset, and a
+planned retry of one line of stream 5 sets RETRIED, so that no RetryAck
+after the APB reset can set it again. A RetryAck taken during that reset
+fails the run.
+
+``make bench-cross-revision`` builds the bench as sign-off does
+(``verilator --binary --timing``) with ``IOCB_REVISION`` unset and
+``IOCB_TB_REVISION=1``, so it runs revision B's checks against revision A's
+RTL. It runs ``apb``, ``fence_retry``, ``credits`` and ``reset_alone`` in
+``build/bench_cross`` and passes only when every run fails and each check in
+which the revisions differ has printed its own message, as listed in the
+target. Checks that read the same in both revisions cannot fail there: the
+clear of RETRIED by ``rst_core_n``, PSLVERR = 1 for a partial strobe to ID,
+STATUS or an unlisted address, and the QoS of a resent line's data flits.
+Each of these was seen to fail on revision B's RTL in a copy of the bench
+given a wrong expectation (RETRIED kept across a core reset, OKAY for those
+writes, the resend's QoS on the data flits).
+
 Checks
 ------
 
@@ -74,15 +142,17 @@ check                          rule
 =============================  ================================================
 request flit                   every field of the interface's table, TgtID by
                                HOME.BIT, SrcID from NODE.ID, AllowRetry and
-                               PCrdType on first sends and resends
+                               PCrdType on first sends and resends, and the
+                               QoS of a resend by revision (see `Revisions`_)
 resend                         only after a RetryAck, with a PCrdGrant of the
                                same home node and type counted and unused;
                                the lowest waiting TxnID first
 data flits                     TgtID, TxnID from the DBID, DataID 0 then 2,
-                               whole-beat byte enables, QoS of the request,
-                               the second flit in the next cycle with credits
-                               in hand, the first six cycles after the DBID
-                               response when the read path is idle
+                               whole-beat byte enables, QoS of the line's
+                               first request, the second flit in the next
+                               cycle with credits in hand, the first six
+                               cycles after the DBID response when the read
+                               path is idle
 link                           no flit without a link credit or before the
                                link runs, ``chi_rxlinkactiveack`` within two
                                cycles, at most 15 response credits, no credit
@@ -128,7 +198,11 @@ final memory                   every beat written after the stream's last
                                reset reaches memory; each address holds the
                                last beat of one of the streams that wrote it
 registers                      read-back against the mirror, PSLVERR where the
-                               register table says, STATUS bits
+                               register table says, STATUS bits, RETRIED on
+                               every STATUS read once it has settled
+APB answer                     ``apb_pslverr`` and ``apb_prdata`` low in
+                               every ``pclk`` cycle in which ``apb_pready`` is
+                               low, from the end of start-up on
 =============================  ================================================
 
 The first edge after a reset is asserted is not judged by the level checks
@@ -367,6 +441,92 @@ every ASAP7 scan flip-flop drives the next one from QN. ``scan-shift-broken``
 runs the same check on a copy of the partition netlist in which two flops of
 chain 1 have their scan inputs swapped, and passes only when the check fails
 that chain. Both levels pass on the current layout.
+
+Clocks of the RETRIED flops
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Revision B builds STATUS[11] RETRIED from spare cells of the released layout
+(``flow/iocb_revb/patch.tsv``). A sticky flop on ``clk_core``
+(``spare_chi_27_9_dffhqnx1``) is set by
+``u_commit.u_chi_link.response_opcode_q[3]``, which shows a RetryAck taken,
+and cleared by the core reset. Two stages on ``pclk``
+(``spare_regs_38_9_dffhqnx1``, then ``spare_regs_56_9_dffhqnx1``) carry the
+bit to the registers. The patch leaves each spare flop's clock pin on the
+leaf that release 1.1's clock tree gave it, so it is only correct when none
+of these leaves sits behind a regional gate. A sticky flop behind the
+scheduler gate, for example, would miss a RetryAck that arrives while the
+scheduler is idle.
+
+``make -f tools/sim.mk revb-clock-check`` checks this on the final top
+netlist (``build/iocb_revb/12_final.v``) with the partition's final netlist.
+``scripts/revb_clock_check.py`` first traces each flop's clock pin back
+through the clock buffers to a port. A branch fails when it passes through a
+clock gate, or when it ends anywhere but ``clk_core`` for the sticky flop and
+``pclk`` for the two stages. The branches are written out for the checker
+``tb/iocb_revb_clock_check.sv``, which runs as a second top beside
+``iocb_tb`` with the bench built for revision B (``IOCB_REVISION=1``). The
+checker watches the netlist by hierarchical names, which sign-off does not
+allow in the bench, so it is not listed in ``design.json``. It fails a run
+when:
+
+- the sticky flop's clock pin does not rise exactly once for each rising edge
+  of ``clk_core``, which covers every cycle in which
+  ``response_opcode_q[3]`` is set and every cycle of the synchronized core
+  reset,
+- the clock pin of either stage does not rise exactly once for each rising
+  edge of ``pclk``,
+- RETRIED is not stored within two core edges after ``response_opcode_q[3]``
+  is set, unless the core reset clears it first,
+- the second stage does not take the value of RETRIED within three ``pclk``
+  edges,
+- the run took no RetryAck, saw no core reset cycle, or never saw RETRIED
+  rise from 0 and reach the second stage.
+
+Edges are counted from each rising edge of the port clock and judged at its
+next falling edge, so the order of processes within one time step does not
+matter. A run passes when the simulator exits 0, the bench ends with
+``BENCH PASS`` and the checker prints ``REVB CLOCK CHECK PASS`` with its
+counts. The simulation has no delays (specify blocks off), so it shows which
+edges reach each flop, not the timing of the crossing.
+
+The trace finds the sticky flop on ``clk_core`` through nine buffers (the
+trunk's root buffer, the top tap, three delay buffers and four levels of the
+top tree, ending at ``clkbuf_leaf_21_clock_tap_top``), and both stages on
+``pclk`` through ``clkbuf_0_pclk`` and leaves 12 and 9. No branch has a clock
+gate. All three runs pass:
+
+===============  =========  ======  ======  ======  ======  =======  ========
+run              RetryAcks  set     reset   core    pclk    RETRIED  run time
+                 taken      cycles  cycles  edges   edges   rises
+===============  =========  ======  ======  ======  ======  =======  ========
+``fence_retry``  82         82      92      4,575   508     1        15 s
+``credits``      312        312     130     11,787  1,309   2        42 s
+``reset_alone``  230        230     206     12,070  1,341   3        31 s
+===============  =========  ======  ======  ======  ======  =======  ========
+
+Every core and ``pclk`` edge reached its flops, RETRIED was 1 within two
+core edges of every set cycle, and each rise reached the second stage. The
+checker also reports the state of the two top regional gates. The
+scheduler gate is closed in many idle cycles (1,448 in ``fence_retry``), but
+in only one set cycle over the three runs: the unexpected RetryAck of
+``credits``, which comes after a core reset with no write outstanding. It can
+also be closed on the first edge of a core reset pulse, because its enable
+register is only set by that edge.
+
+``make -f tools/sim.mk revb-clock-check-broken`` runs the same check on a
+copy of the netlist written by ``tests/cases/revb_clock_broken.py``, in which
+the sticky flop's clock pin is moved onto ``clknet_leaf_0__11373_``, a leaf
+behind ``u_gate_ctrl.u_gate_sched.u_icg``. The target passes only when the
+trace reports that gate and the ``credits`` run fails on a set cycle with the
+gate closed. On that copy the checker finds 8,166 of 11,787 core edges
+without a clock pulse. Among them is core edge 9,767, where
+``response_opcode_q[3]`` is set with the gate closed, so RETRIED is still 0
+two edges later. The bench fails on its own as well, with ``STATUS reads
+0000010b 48.8 ns after an unexpected RetryAck, RETRIED expected 1 in
+revision B``. The other rules were seen to fail once by hand: a run without
+RetryAcks (``port_rate``) fails on its counts, and a copy with the second
+stage's clock pin tied low fails the trace, every ``pclk`` edge and the
+second stage's follow check.
 
 Flat timing
 ~~~~~~~~~~~
