@@ -305,6 +305,18 @@ picture:
 	  asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram7_64x256.lef) \
 	  build/iocb_port/views/iocb_port.lef
 
+# Picture of revision B's patch: the spare cells used (red) and the patch's
+# wires by layer, M2 green, M3 yellow, M4 magenta, M5 cyan (doc/revb_patch.png
+# is generated)
+.PHONY: revb-picture
+revb-picture:
+	cd scripts && $(PYTHON_EXE) patch_picture.py ../doc/revb_patch.png 700 ../$(REVB_RESULTS)/12_final.def \
+	  ../$(REVB_RESULTS)/12_1_patch_scratch.def ../$(REVB_RESULTS)/reports/patch_nets.txt \
+	  ../$(REVB_RESULTS)/reports/patch_cells.txt \
+	  $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_L_1x_220121a.lef \
+	  asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram7_64x256.lef) \
+	  ../$(PORT_RESULTS)/views/iocb_port.lef
+
 # Cells of the routed top by origin (doc/top_cells.rst is generated). The
 # total is held to the count of placed cells in the top's last sign-off
 # report, which must come from the same layout.
