@@ -304,7 +304,7 @@ specification now gives and the test or run that covers it.
        ungated clk_core branch, like the response registers that feed it.
      - ``make revb-clock-check`` (branch traced in the netlist, clock edges
        asserted in gate-level simulation), bench run ``credits``
-     - open
+     - run, passes
    * - RB-2
      - RETRIED is set in the core and read in pclk. A bit taken through
        logic, or a synchronizer whose first stage also feeds the read mux,
@@ -314,14 +314,14 @@ specification now gives and the test or run that covers it.
        of spare flops on pclk, and only the second stage feeds PRDATA[11].
        The crossing is listed in revision B's configuration.
      - sign-off's crossings check on revision B
-     - open
+     - run, passes
    * - RB-3
      - A write with a partial strobe to an unlisted address, or to ID or
        STATUS, fits both the old error rule and the new one.
      - low
      - It answers PSLVERR = 1 in both revisions, and nothing changes.
      - bench run ``apb``
-     - open
+     - run, passes
    * - RB-4
      - A retried line's data flits would take QoS 15 if they read the
        resend's QoS, so a line's flits would carry two QoS values.
@@ -329,7 +329,7 @@ specification now gives and the test or run that covers it.
      - Only the request flit of a resend carries QoS 15. The data flits keep
        the QoS of the line's first request, which the tracker holds.
      - bench run ``fence_retry``
-     - open
+     - run, passes
    * - RB-5
      - ``presetn`` alone resets the register file. Were RETRIED on the APB
        reset, software would lose the record of a retry on every APB reset.
@@ -337,7 +337,7 @@ specification now gives and the test or run that covers it.
      - RETRIED is cleared by the core reset alone. Its pclk stages have no
        reset and follow the core flop within two pclk cycles.
      - bench run ``reset_alone``
-     - open
+     - run, passes
    * - RB-6
      - The spare flops carry the RVT flop, not the LVT one that the spare
        groups were built with, and the patch's cells are x1 gates up to
@@ -348,4 +348,4 @@ specification now gives and the test or run that covers it.
        and FF. The patch is placed on groups within 40 um of its loads and
        routed on M2 to M5.
      - sign-off's slack check on revision B; the patch's endpoint table
-     - open
+     - run, passes

@@ -417,6 +417,14 @@ top SDC shift        ``build/iocb/views/sdc_*/iocb.shift.sdc``             check
                                                                            2,429 ports, 8 exceptions
 trunk latency table  ``doc/trunk_latency.rst``                             every gate meets 200 ps
                                                                            (59.2 to 188.1 ps)
+rev. B GDS           ``build/iocb_revb/12_final.gds``                      built, signed off, checked
+rev. B netlist       ``build/iocb_revb/12_final.v``                        built, signed off
+rev. B SPEF          ``build/iocb_revb/12_final.spef``                     built, serves every corner
+rev. B LEF           ``build/iocb_revb/views/iocb.lef``                    built, checked, equal to
+                                                                           revision A's
+rev. B Liberty       ``build/iocb_revb/views/iocb_{ss,tt,ff}.lib``         built, checked, estimate
+rev. B SDC views     ``build/iocb_revb/views/sdc_*/iocb.*.sdc``            checked at SS and FF:
+                                                                           2,429 ports, 8 exceptions
 ===================  ====================================================  ==================================
 
 Each GDS is written by the level's final stage with the standard cells'

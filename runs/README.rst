@@ -26,6 +26,8 @@ first release run          final      +118.8  0     +8.8     43        0    6,18
 release 1.0                signed     +118.8  0     +8.8     43        0    6,185      ``release_1_0.rst``
 top, first with spares     final      +159.4  0     +8.8     n/a       0    5,999      ``release_1_1.rst``
 release 1.1                signed     +155.8  0     +6.5     n/a       0    6,013      ``release_1_1.rst``
+rev. B, patch scratch      route      +49.0   0     +32.1    0         0    6,013      ``release_1_2.rst``
+rev. B, first record run   final      +92.3   0     +6.5     n/a       0    6,013      ``release_1_2.rst``
 =========================  =========  ======  ====  =======  ========  ===  =========  ==============================
 
 From the partition's corner clock pin on, overflow is the global router's
@@ -37,6 +39,12 @@ report that was then out of date.
 The first top with spare cells failed only sign-off's clocks check (17
 register clock pins over 60 ps of slew), which the routed ECO's clock slew
 rounds fixed (``release_1_1.rst``).
+
+Revision B's patch routed its 50 nets with no overflow and no marker; the
+slack of that row is the patch's endpoints on the router's parasitics. Its
+first record run failed only ``levels`` and read the partitions' power from
+their Liberty views, because the partition had not been signed off in that
+build folder (``release_1_2.rst``).
 
 ``signoff.csv`` holds the figures of the last recorded sign-off run of each
 level, which sign-off's record check compares against.
