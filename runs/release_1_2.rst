@@ -15,7 +15,44 @@ documents only.
 Release run, commit e5bc33f
 -----------------------------
 
-The release run was still running when this record was first written.
+The partition and revision A signed off with the record compared::
+
+  SIGNOFF PASS iocb_port: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+  SIGNOFF PASS iocb: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Revision B's sign-off and the project's scripts on all three were still
+running when this record was landed. The clean checkout was cloned at
+0005e38 and fast-forwarded to e5bc33f, which adds only the record (read by
+no build step), while revision A's top was being routed and before the
+first sign-off run. The release run's revision A and partition DEFs are the
+same files as those of the build of c885c00, and its revision B DEF is the
+same file as the working build's.
+
+Revision B's own scripts passed in the working build on the same layout:
+
+=================================  ============================================
+script                             result
+=================================  ============================================
+``check-revb-views``               PASS: LEF, Liberty at SS, TT and FF, GDS and
+                                   netlist; four SDC views (2,429 ports, 8
+                                   exceptions, 0.000 ps apart); LEF equal to
+                                   revision A's; both broken LEF copies fail
+``revb-clock-report``              gates 59.4 to 188.1 ps, insertion 397.0 ps,
+                                   skew 92.2 ps, 96.3% gated, SLVT 0.8%,
+                                   stream clocks at most 171.0 and 4.3 ps
+flat timing                        met in both modes: +49.0 ps setup at SS,
+                                   +6.6 ps hold at FF
+``scan-shift``                     PASS, 40 chains; the 3 used spare flops
+                                   named outside the chains
+``random-start`` at revision B     all ten runs pass
+``check-revb-spares``              PASS, 20 used and 680 left
+``revb-clock-check``               PASS in ``fence_retry``, ``credits`` and
+                                   ``reset_alone`` (82, 312 and 230 RetryAcks,
+                                   every clock edge reaching the three flops);
+                                   the broken copy fails
+``bench-cross-revision``           every revision B check fails on revision
+                                   A's RTL with its own message
+=================================  ============================================
 
 Revision A rebuilt
 ------------------
@@ -106,31 +143,35 @@ figure is the crossing's maximum delay, and it has no hold check.
 Revision A beside revision B
 ----------------------------
 
-The figures of both revisions from the release run (sign-off's unless the
-row names a script of ours):
+The figures of both revisions, from the release run unless marked. A figure
+marked (b) comes from revision B's runs in the working build, on the same
+layout (revision B's DEF there and in the release run are the same file):
+its record run, which passed 29 of 30 checks and failed only ``levels``
+because the partition had not been signed off in that folder, and a second
+run of ``levels``, ``power`` and ``ir`` after the partition's sign-off, which
+passed and gave the recorded power. A figure marked (1.1) is release 1.1's
+release run, on the same revision A layout.
 
-=================================  ===============  ===============
-figure                             revision A       revision B
-=================================  ===============  ===============
-sign-off                           @VA@             @VB@
-setup, worst, SS (ps)              @SA@             @SB@
-hold, worst, FF (ps)               @HA@             @HB@
-flat setup SS / hold FF (ps)       @FA@             @FB@
-clk_core insertion / skew (ps)     @CA@             @CB@
-regional gates from root (ps)      @GA@             @GB@
-power, workload (mW)               @PA@             @PB@
-static drop (%)                    @IA@             @IB@
-synthesized cells                  26,032           26,082
-routed cells                       42,879           42,879 (20 spares used)
-cell area (um2)                    6,012.6          6,012.6
-wire length (mm)                   1,275.3          1,276.3
-equivalence                        against its own  6,288 registers
-                                   netlist          proved
-bench, coverage, mutants           12 runs, 99.8 /  12 runs, 99.8 /
-                                   99.8%, 28 of 30  99.8%, 28 of 30
-scan shift                         40 chains        40 chains, 3 used
-                                                    spares named
-=================================  ===============  ===============
+==============================  =======================  ==================================
+figure                          revision A               revision B
+==============================  =======================  ==================================
+sign-off                        PASS, 30 checks          PASS, 30 checks (b)
+setup, worst, SS (ps)           +155.8                   +92.3 (b)
+hold, worst, FF (ps)            +6.5                     +6.5 (b)
+flat setup SS / hold FF (ps)    +103.3 / +6.6 (1.1)      +49.0 / +6.6 (b)
+clk_core insertion / skew (ps)  397.0 / 92.2 (1.1)       397.0 / 92.2 (b)
+regional gates from root (ps)   59.2 to 188.1 (1.1)      59.4 to 188.1 (b)
+power, workload (mW)            128.87                   128.87 (b)
+static drop (%)                 1.92                     1.92 (b)
+synthesized cells               26,032                   26,082
+routed cells                    42,879                   42,879 (20 spares used)
+cell area (um2)                 6,012.6                  6,012.6
+wire length (mm)                1,275.3                  1,276.3
+equivalence                     against its own netlist  6,288 registers proved
+bench, coverage (lines)         12 runs, 99.8%           12 runs, 99.8%
+mutants                         28 of 30, 20 of 20       28 of 30, 20 of 20
+scan shift                      40 chains (1.1)          40 chains (b), 3 used spares named
+==============================  =======================  ==================================
 
 
 What failed on the way
