@@ -15,13 +15,15 @@ documents only.
 Release run, commit e5bc33f
 -----------------------------
 
-The partition and revision A signed off with the record compared::
+The partition and both revisions signed off with the record compared::
 
   SIGNOFF PASS iocb_port: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
   SIGNOFF PASS iocb: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  SIGNOFF PASS iocb_revb: 31 passed; not applicable: antenna, rebuilt, faults
 
-Revision B's sign-off and the project's scripts on all three were still
-running when this record was landed. The clean checkout was cloned at
+Revision B then signed off with its record compared, as above. The
+project's scripts on all three were still running when this record was
+landed. The clean checkout was cloned at
 0005e38 and fast-forwarded to e5bc33f, which adds only the record (read by
 no build step), while revision A's top was being routed and before the
 first sign-off run. The release run's revision A and partition DEFs are the
