@@ -7,7 +7,9 @@ RTL_DIR ?= rtl
 RANDOM_START_DIR ?= build/random_start
 RANDOM_START_SEEDS ?= 3 17 101 4242
 RANDOM_START_TESTS ?= reset_alone reset_sweep
-RANDOM_START_DEFINES ?=
+# The RTL's defines (the revision) come from design.json.
+RANDOM_START_DEFINES ?= $(shell python3 -c 'import json; \
+  print(" ".join("-D" + k + "=" + v for k, v in json.load(open("design.json")).get("defines", {}).items()))')
 
 SIM_RTL = $(patsubst rtl/%,$(RTL_DIR)/%,$(shell python3 -c \
   'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
@@ -90,6 +92,31 @@ bench-cross-revision:
 	else echo "bench-cross-revision: failed"; fi; \
 	exit $$status
 
+# The bench at revision A
+# The design file selects revision B, so the same bench is built here without
+# IOCB_REVISION, and both the RTL and the bench's expectations are revision
+# A's. Each run of the design file's list must end in BENCH PASS.
+REVISION_A_DIR ?= build/bench_revision_a
+REVISION_A_RUNS := $(shell python3 -c 'import json; \
+  print(" ".join(r.replace(" ", ",") for r in json.load(open("design.json"))["bench"]["plusargs"]))')
+
+.PHONY: bench-revision-a
+bench-revision-a:
+	mkdir -p $(REVISION_A_DIR)
+	verilator $(CROSS_FLAGS) --top-module iocb_tb -j $(CROSS_THREADS) \
+	  -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" --Mdir $(REVISION_A_DIR)/obj -o bench \
+	  $(SIM_MODELS) $(SIM_RTL) $(SIM_BENCH) > $(REVISION_A_DIR)/build.log 2>&1 || \
+	  { tail -n 20 $(REVISION_A_DIR)/build.log; exit 1; }
+	@status=0; \
+	for run in $(REVISION_A_RUNS); do \
+	  log=$(REVISION_A_DIR)/$$(echo $$run | tr -c 'a-z0-9_\n' '_').log; \
+	  $(REVISION_A_DIR)/obj/bench +verilator+seed+1 +period_ns=1.111 $$(echo $$run | tr , ' ') > $$log 2>&1; \
+	  result=$$?; \
+	  if [ $$result -eq 0 ] && grep -qx 'BENCH PASS' $$log; then echo "bench-revision-a: $$run passed"; \
+	  else grep -m 5 -E 'ERROR|Error' $$log; echo "bench-revision-a: $$run failed, see $$log"; status=1; fi; \
+	done; \
+	exit $$status
+
 # Scan shift of the final netlists
 # scripts/scan_shift.py traces each chain in the netlist and holds it to the
 # stitch stage's chain list. The simulator then shifts a random stream through
@@ -142,82 +169,3 @@ scan-shift-broken:
 	else \
 	  echo "scan-shift-broken: the check did not fail chain $(SCAN_BROKEN_CHAIN)"; exit 1; \
 	fi
-
-# Clocks of revision B's RETRIED flops
-# scripts/revb_clock_check.py traces the clock branch of the sticky flop and
-# of both pclk synchronizer stages in the final netlist and writes them for
-# tb/iocb_revb_clock_check.sv, which runs as a second top beside the bench at
-# revision B. A run passes when the simulator exits 0, the bench's last line
-# is BENCH PASS and the checker prints its pass line. The checker's own lines
-# are set aside before the bench's last line is taken.
-REVB_CLOCK_DIR ?= build/revb_clock_check
-REVB_FINAL_NETLIST ?= build/iocb_revb/12_final.v
-REVB_CLOCK_TESTS ?= fence_retry credits reset_alone
-REVB_CLOCK_THREADS ?= 4
-REVB_CLOCK_TIMEOUT ?= 1800
-REVB_CLOCK_OTHERS := -e 'revb clock check' -e 'REVB CLOCK CHECK' -e 'Scope: iocb_revb_clock_check'
-
-# One run: $(1) folder, $(2) test
-revb_clock_sim = timeout $(REVB_CLOCK_TIMEOUT) $(POPPY) -f $(1)/sources.f +incdir+$(1) \
-  --top iocb_tb --top iocb_revb_clock_check --timescale 1ns/1ps -nospecify -DIOCB_REVISION=1 \
-  --threads $(REVB_CLOCK_THREADS) --build-threads $(REVB_CLOCK_THREADS) --seed 1 +test=$(2) > $(1)/$(2).log 2>&1
-
-.PHONY: revb-clock-check revb-clock-check-broken
-revb-clock-check:
-	@folder=$(REVB_CLOCK_DIR)/netlist; mkdir -p $$folder; \
-	python3 scripts/revb_clock_check.py --top-netlist $(REVB_FINAL_NETLIST) \
-	  --port-netlist $(PORT_FINAL_NETLIST) --out $$folder; \
-	status=$$?; [ $$status -le 1 ] || exit 1; \
-	for test in $(REVB_CLOCK_TESTS); do \
-	  log=$$folder/$$test.log; start=$$(date +%s); \
-	  $(call revb_clock_sim,$$folder,$$test); \
-	  result=$$?; seconds=$$(( $$(date +%s) - start )); \
-	  bench=$$(grep -v $(REVB_CLOCK_OTHERS) $$log | tail -n 1); \
-	  grep -m 1 '^REVB CLOCK CHECK' $$log; \
-	  if [ $$result -eq 0 ] && [ "$$bench" = "BENCH PASS" ] && grep -q '^REVB CLOCK CHECK PASS: ' $$log; then \
-	    echo "revb-clock-check: $$test passed in $$seconds s"; \
-	  else \
-	    grep -m 10 -E 'ERROR|Error' $$log; \
-	    echo "revb-clock-check: $$test failed (exit $$result, bench ends with '$$bench'), see $$log"; status=1; \
-	  fi; \
-	done; \
-	exit $$status
-
-# The same on a copy of the netlist in which the sticky flop is clocked from a
-# leaf behind the scheduler gate. The credits run takes an unexpected RetryAck
-# while that gate is closed. The target passes only when the trace names the
-# gate, and the checker fails the run on a core edge with the gate closed and
-# on the RetryAck that the sticky flop then misses.
-REVB_BROKEN_TESTS ?= credits
-
-revb-clock-check-broken:
-	@folder=$(REVB_CLOCK_DIR)/broken; mkdir -p $$folder; \
-	python3 tests/cases/revb_clock_broken.py $(REVB_FINAL_NETLIST) $(PORT_FINAL_NETLIST) \
-	  $$folder/iocb_revb_final.v || exit 1; \
-	python3 scripts/revb_clock_check.py --top-netlist $$folder/iocb_revb_final.v \
-	  --port-netlist $(PORT_FINAL_NETLIST) --out $$folder > $$folder/branches.log; \
-	trace=$$?; cat $$folder/branches.log; status=0; \
-	if [ $$trace -eq 1 ] && grep -q 'FAIL: passes through the clock gate u_gate_ctrl.u_gate_sched.u_icg' \
-	     $$folder/branches.log; then \
-	  echo "revb-clock-check-broken: the trace finds the sticky flop behind u_gate_ctrl.u_gate_sched.u_icg"; \
-	else \
-	  echo "revb-clock-check-broken: the trace did not find the scheduler gate"; status=1; \
-	fi; \
-	[ -f $$folder/sources.f ] || exit 1; \
-	for test in $(REVB_BROKEN_TESTS); do \
-	  log=$$folder/$$test.log; \
-	  $(call revb_clock_sim,$$folder,$$test); \
-	  result=$$?; \
-	  grep -m 2 "the sticky flop's CLK rose 0 times .*set term 0, core reset 0, clk_sched gate closed" $$log; \
-	  grep -m 1 "the sticky flop's CLK rose 0 times (set term 1, core reset 0, clk_sched gate closed" $$log; \
-	  grep -m 1 'after response_opcode_q\[3\] was set' $$log; \
-	  grep -m 1 '^REVB CLOCK CHECK' $$log; \
-	  if [ $$result -ne 0 ] && [ $$result -ne 124 ] && grep -q '^REVB CLOCK CHECK FAIL: ' $$log && \
-	     grep -q "the sticky flop's CLK rose 0 times (set term 1, core reset 0, clk_sched gate closed" $$log && \
-	     grep -q 'after response_opcode_q\[3\] was set' $$log; then \
-	    echo "revb-clock-check-broken: $$test fails on the gated clock, as it must"; \
-	  else \
-	    echo "revb-clock-check-broken: $$test did not fail on the gated clock (exit $$result), see $$log"; status=1; \
-	  fi; \
-	done; \
-	exit $$status

@@ -9,10 +9,13 @@ TOP_STAGES := 1_floorplan 2_macro_place 3_pin_place 4_tapcell 5_power_grid \
 # Synthesis with the partition as a black box
 # Its slow view gives the partition's pin timing when it exists; CI
 # synthesizes the top before any partition view is built.
-$(NETLIST): tools/synth.tcl $(SDC_FUNC) $(wildcard rtl/*.sv)
+# The RTL's defines (the revision) come from design.json.
+TOP_DEFINES := $(shell python3 -c 'import json; \
+  print(" ".join(k + "=" + v for k, v in json.load(open("design.json")).get("defines", {}).items()))')
+$(NETLIST): tools/synth.tcl $(SDC_FUNC) $(wildcard rtl/*.sv) design.json
 	mkdir -p $(@D)
 	$(GATESYN) tools/synth.tcl -top $(DESIGN) -out $(@D) -sdc $(SDC_FUNC) \
-	  -blackbox iocb_port -threads $(THREADS) \
+	  -blackbox iocb_port -defines "$(TOP_DEFINES)" -threads $(THREADS) \
 	  -lib "$(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib $(wildcard $(IOCB_PORT_VIEWS)/iocb_port_ss.lib)" \
 	  > $(@D)/synth.log 2>&1
 
@@ -124,62 +127,3 @@ view-arcs:
 	  done; \
 	done
 	$(VIEW_ARCS) -log $(VIEW_ARCS_DIR)/table.log scripts/view_arcs.tcl
-
-# Revision B
-# Synthesis of revision B's RTL, the patch on revision A's final layout (a
-# scratch session routes the patch's nets alone and splices them into
-# revision A's DEF), revision B's final database, netlist, SPEF and GDS, and
-# its views, one corner a session, as revision A's.
-REVB_RESULTS := build/iocb_revb
-REVB_BUILD := IOCB_BUILD=$(CURDIR)/$(REVB_RESULTS)
-REVB_VIEWS := $(REVB_RESULTS)/views
-
-$(REVB_RESULTS)/synth/synth.v: tools/synth.tcl $(SDC_FUNC) $(wildcard rtl/*.sv)
-	mkdir -p $(@D)
-	$(GATESYN) tools/synth.tcl -top $(DESIGN) -out $(@D) -sdc $(SDC_FUNC) \
-	  -blackbox iocb_port -defines IOCB_REVISION=1 -threads $(THREADS) \
-	  -lib "$(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib $(wildcard $(IOCB_PORT_VIEWS)/iocb_port_ss.lib)" \
-	  > $(@D)/synth.log 2>&1
-
-$(REVB_RESULTS)/12_1_patch.def: $(RESULTS_DIR)/12_final.odb flow/iocb_revb/patch.tcl flow/iocb_revb/patch.tsv \
-  scripts/splice_def.py flow/iocb/settings.tcl flow/iocb/platform.tcl
-	mkdir -p $(REVB_RESULTS)/logs
-	$(REVB_BUILD) $(LAYPNR) -log $(REVB_RESULTS)/logs/12_1_patch.log flow/iocb_revb/patch.tcl
-
-$(REVB_RESULTS)/12_final.odb: $(REVB_RESULTS)/12_1_patch.def flow/iocb_revb/final.tcl \
-  flow/iocb_revb/patch_paths.tcl $(IOCB_PORT_GDS)
-	$(REVB_BUILD) $(LAYPNR) -log $(REVB_RESULTS)/logs/12_final.log flow/iocb_revb/final.tcl
-
-# The patch's endpoints on revision A's final layout, for the comparison
-$(REVB_RESULTS)/reports/reva_patch_paths.txt: $(RESULTS_DIR)/12_final.odb flow/iocb_revb/reva_paths.tcl \
-  flow/iocb_revb/patch_paths.tcl
-	mkdir -p $(@D) $(REVB_RESULTS)/logs
-	PATCH_PATHS_OUT=$@ $(LAYPNR) -log $(REVB_RESULTS)/logs/reva_paths.log flow/iocb_revb/reva_paths.tcl
-
-define revb_view
-$(REVB_VIEWS)/$(DESIGN)_$(1).lib $(2) &: $(REVB_RESULTS)/12_final.odb flow/iocb/13_views.tcl \
-  flow/iocb/settings.tcl flow/iocb/platform.tcl $(SDC_FUNC) $(IOCB_PORT_VIEWS)/iocb_port_$(1).lib
-	VIEW_CORNER=$(1) $(REVB_BUILD) $(LAYPNR) -log $(REVB_RESULTS)/logs/13_views_$(1).log flow/iocb/13_views.tcl
-endef
-$(eval $(call revb_view,ss,$(REVB_VIEWS)/$(DESIGN).lef))
-$(eval $(call revb_view,tt))
-$(eval $(call revb_view,ff))
-
-.PHONY: revb-synth revb-route revb-views revb-clock-report
-revb-synth: $(REVB_RESULTS)/synth/synth.v
-revb-route: $(REVB_RESULTS)/12_final.odb $(REVB_RESULTS)/reports/reva_patch_paths.txt
-revb-views: $(addprefix $(REVB_VIEWS)/$(DESIGN),.lef _ss.lib _tt.lib _ff.lib)
-
-# Revision B's clocks, flat, as clock-report does for revision A, on its own
-# sign-off's parasitics
-REVB_SIGNOFF_SPEF ?= build/signoff/iocb_revb/parasitics/SS.spef
-revb-clock-report: $(REVB_RESULTS)/12_final.odb
-	TOP_NETLIST=$(REVB_RESULTS)/12_final.v PARTITION_NETLIST=build/iocb_port/11_final.v TOP_SDC=$(SDC_FUNC) \
-	  TOP_SPEF=$(REVB_RESULTS)/12_final.spef PARTITION_SPEF=build/iocb_port/11_final.spef \
-	  FIGURES_ONLY=1 GATE_LATENCY_OUT=$(REVB_RESULTS)/reports/gate_latency_router.txt \
-	  $(LAYPNR) -log $(REVB_RESULTS)/logs/clock_report_router.log scripts/clock_report.tcl
-	TOP_NETLIST=$(REVB_RESULTS)/12_final.v PARTITION_NETLIST=build/iocb_port/11_final.v TOP_SDC=$(SDC_FUNC) \
-	  TOP_SPEF=$(REVB_SIGNOFF_SPEF) PARTITION_SPEF=$(PARTITION_SIGNOFF_SPEF) \
-	  EXTRACTION="sign-off's parasitics" GATE_LATENCY_BESIDE=$(REVB_RESULTS)/reports/gate_latency_router.txt \
-	  GATE_PATH_REPORT=$(REVB_RESULTS)/reports/gate_paths.txt LATENCY_TABLE=$(REVB_RESULTS)/reports/trunk_latency.rst \
-	  $(LAYPNR) -log $(REVB_RESULTS)/logs/clock_report.log scripts/clock_report.tcl
