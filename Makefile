@@ -35,11 +35,10 @@ help:
 	@echo "top-cells    the routed top's cells by origin (doc/top_cells.rst)"
 	@echo "view-arcs    port arcs of the Liberty views against flat timing"
 	@echo "power-sources  bump points of the top's sign-off from its routed grid"
-	@echo "revb         revision B: its netlist, the metal-only patch on revision A's final layout,"
-	@echo "             its views, SDC views and the comparison of the two revisions' netlists"
 	@echo "signoff      every level to GDS, whole sign-off runs and the project's own checks"
-	@echo "check        what CI runs: sign-off of the bench, the partition flow through"
-	@echo "             global placement, its equivalence, early checks, floorplan check"
+	@echo "check        what CI runs: sign-off of the bench, reset runs and revision A's bench,"
+	@echo "             the partition flow through global placement, its equivalence,"
+	@echo "             early checks, floorplan and spare checks"
 
 # RTL lint
 rtl:
@@ -85,11 +84,6 @@ PORT_VIEWS_CHECKED = --top iocb_port --netlist $(PORT_RESULTS)/11_final.v \
   --lef $(PORT_RESULTS)/views/iocb_port.lef --def $(PORT_RESULTS)/11_final.def --obstruct M1-M5 \
   --lib $(foreach corner,$(VIEW_CORNERS),$(PORT_RESULTS)/views/iocb_port_$(corner).lib) \
   --gds $(PORT_RESULTS)/11_final.gds
-REVB_RESULTS ?= build/iocb_revb
-REVB_VIEWS_CHECKED = --top iocb --netlist $(REVB_RESULTS)/12_final.v \
-  --lef $(REVB_RESULTS)/views/iocb.lef --def $(REVB_RESULTS)/12_final.def --obstruct M1-M7 \
-  --lib $(foreach corner,$(VIEW_CORNERS),$(REVB_RESULTS)/views/iocb_$(corner).lib) \
-  --gds $(REVB_RESULTS)/12_final.gds --allow-empty fakeram7_64x256
 TOP_VIEWS_CHECKED = --top iocb --netlist $(TOP_RESULTS)/12_final.v \
   --lef $(TOP_RESULTS)/views/iocb.lef --def $(TOP_RESULTS)/12_final.def --obstruct M1-M7 \
   --lib $(foreach corner,$(VIEW_CORNERS),$(TOP_RESULTS)/views/iocb_$(corner).lib) \
@@ -100,19 +94,6 @@ check-views:
 	$(PYTHON_EXE) scripts/check_views.py $(PORT_VIEWS_CHECKED) || status=1; \
 	$(PYTHON_EXE) scripts/check_views.py $(TOP_VIEWS_CHECKED) || status=1; \
 	$(MAKE) --no-print-directory check-sdc-views-all || status=1; \
-	exit $$status
-
-# Revision B's views: the same checks, its SDC views, and its abstract equal
-# to revision A's but for comments and the order of pins and shapes (the
-# database read from DEF lists the supply pins first). The equality check
-# must find two broken copies of the abstract unequal.
-.PHONY: check-revb-views
-check-revb-views:
-	@status=0; \
-	$(PYTHON_EXE) scripts/check_views.py $(REVB_VIEWS_CHECKED) || status=1; \
-	$(MAKE) --no-print-directory check-top-sdc-views-all TOP_RESULTS=$(REVB_RESULTS) SDC_VIEWS_LABEL=revb || status=1; \
-	python3 scripts/same_lef.py $(TOP_RESULTS)/views/iocb.lef $(REVB_RESULTS)/views/iocb.lef || status=1; \
-	python3 tests/cases/same_lef_broken.py $(TOP_RESULTS)/views/iocb.lef --out build/lef_broken || status=1; \
 	exit $$status
 
 check-views-broken:
@@ -229,37 +210,6 @@ top-place: port-views
 
 place: port-place top-place
 
-# Revision B
-# Revision A's final layout with a patch in the metal layers alone, on the
-# spare cells (flow/iocb_revb/patch.tsv): revision B's netlist, the patch, its
-# final layout and views, its SDC views, and the registers whose fan-in cones
-# differ between the two revisions' synthesized netlists (by random states,
-# then by proof).
-REVB_DIFF_LIBS = $(CORNER_CELL_LIBS) $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_64x256.lib \
-  $(PORT_RESULTS)/views/iocb_port_ss.lib
-.PHONY: revb revision-diff
-revb:
-	$(TOP_MAKE) revb-synth revb-route revb-views
-	$(MAKE) --no-print-directory revision-diff
-	$(MAKE) --no-print-directory revb-tables
-	$(MAKE) --no-print-directory top-sdc-views-all TOP_RESULTS=$(REVB_RESULTS) SDC_VIEWS_LABEL=revb
-
-# Tables of the patch for the integration notes (doc/revb_patch.rst is
-# generated)
-.PHONY: revb-tables
-revb-tables:
-	python3 scripts/revb_tables.py --table flow/iocb_revb/patch.tsv \
-	  --edits $(REVB_RESULTS)/reports/patch_edits.txt --cells $(REVB_RESULTS)/reports/patch_cells.txt \
-	  --nets $(REVB_RESULTS)/reports/patch_nets.txt --routed $(REVB_RESULTS)/12_1_patch_scratch.def \
-	  --diff $(REVB_RESULTS)/reports/revision_diff.txt \
-	  --paths-before $(REVB_RESULTS)/reports/reva_patch_paths.txt \
-	  --paths-after $(REVB_RESULTS)/reports/patch_paths.txt --out doc/revb_patch.rst
-
-revision-diff:
-	python3 scripts/revision_diff.py --top iocb --first $(TOP_RESULTS)/synth/synth.v \
-	  --second $(REVB_RESULTS)/synth/synth.v --lib $(REVB_DIFF_LIBS) \
-	  --report $(REVB_RESULTS)/reports/revision_diff.txt --work $(REVB_RESULTS)/revision_diff
-
 # Floorplan and scan targets of both placed levels
 floorplan-check:
 	python3 scripts/check_floorplan.py flow/iocb_port.mk build/iocb_port/7_detail_place.def
@@ -287,13 +237,6 @@ check-spares:
 	  --def $(TOP_SPARES_DEF) $(SPARES_CHECKED) --table doc/spares_iocb.rst || status=1; \
 	exit $$status
 
-# Revision B's spares: the cells that the patch uses, and those left in each
-# region
-.PHONY: check-revb-spares
-check-revb-spares:
-	python3 scripts/check_spares.py --level iocb_revb --report $(TOP_RESULTS)/reports/spares.txt \
-	  --def $(REVB_RESULTS)/12_final.def $(SPARES_CHECKED) --used $(REVB_RESULTS)/reports/patch_cells.txt
-
 check-spares-broken:
 	python3 tests/cases/spares_broken.py --out build/spares_broken --level iocb_port \
 	  --report $(PORT_RESULTS)/reports/spares.txt --def $(PORT_SPARES_DEF) $(SPARES_CHECKED)
@@ -304,18 +247,6 @@ picture:
 	  $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_L_1x_220121a.lef \
 	  asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram7_64x256.lef) \
 	  build/iocb_port/views/iocb_port.lef
-
-# Picture of revision B's patch: the spare cells used (red) and the patch's
-# wires by layer, M2 green, M3 yellow, M4 magenta, M5 cyan (doc/revb_patch.png
-# is generated)
-.PHONY: revb-picture
-revb-picture:
-	cd scripts && $(PYTHON_EXE) patch_picture.py ../doc/revb_patch.png 700 ../$(REVB_RESULTS)/12_final.def \
-	  ../$(REVB_RESULTS)/12_1_patch_scratch.def ../$(REVB_RESULTS)/reports/patch_nets.txt \
-	  ../$(REVB_RESULTS)/reports/patch_cells.txt \
-	  $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_L_1x_220121a.lef \
-	  asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram7_64x256.lef) \
-	  ../$(PORT_RESULTS)/views/iocb_port.lef
 
 # Cells of the routed top by origin (doc/top_cells.rst is generated). The
 # total is held to the count of placed cells in the top's last sign-off
@@ -347,16 +278,30 @@ equivalence:
 	$(PORT_MAKE) equivalence
 
 # Continuous integration
-# Sign-off of the bench at the top (with coverage and mutants, for both
-# revisions) and of the partition's description, the reset runs from random and unknown start
-# states, the partition's flow through global placement and scan stitch with
-# its gate, equivalence of that netlist, early sign-off of both levels (the top
-# from its synthesized netlist), and the floorplan and spare cell checks.
+# Three independent groups run side by side, each at its own pinned thread
+# counts, and make prints each group's output when it ends:
+# - the bench at the top with coverage and mutants, and the partition's
+#   description, in sign-off;
+# - simulations of our own: the reset runs from random and unknown start
+#   states, the bench at revision A and revision B's checks on revision A;
+# - the partition's flow through global placement and scan stitch with its
+#   gate, equivalence of that netlist, the floorplan and spare cell checks,
+#   early sign-off of both levels (the top from its synthesized netlist).
 CI_OUT := build/signoff/ci
+.PHONY: check check-bench check-sims check-flow
 check:
+	$(MAKE) --no-print-directory -j3 --output-sync=target check-bench check-sims check-flow
+
+check-bench:
 	signoff run signoff/iocb.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/iocb
 	signoff run signoff/iocb_port.toml --only lock,design --out $(CI_OUT)/iocb_port
+
+check-sims:
 	$(MAKE) --no-print-directory random-start
+	$(MAKE) --no-print-directory bench-revision-a
+	$(MAKE) --no-print-directory bench-cross-revision
+
+check-flow:
 	$(PORT_MAKE) ci-gate
 	$(PORT_MAKE) equivalence
 	python3 scripts/check_floorplan.py flow/iocb_port.mk build/iocb_port/6_scan_stitch.def
@@ -365,9 +310,6 @@ check:
 	signoff run signoff/iocb_port.toml --early build/iocb_port/6_scan_stitch.def --out $(CI_OUT)/early_iocb_port
 	$(TOP_MAKE) synth
 	signoff run signoff/iocb.toml --early build/iocb/synth/synth.v --out $(CI_OUT)/early_iocb
-	signoff run signoff/iocb_revb.toml --only design,bench,coverage,mutants --out $(CI_OUT)/iocb_revb
-	$(TOP_MAKE) revb-synth
-	signoff run signoff/iocb_revb.toml --early build/iocb_revb/synth/synth.v --out $(CI_OUT)/early_iocb_revb
 
 # Every level from a clean checkout to GDS and its hand-off views, then
 # sign-off of each level and the project's own checks: the views' check, the
@@ -383,12 +325,9 @@ signoff:
 	$(MAKE) --no-print-directory port-sdc-views-all
 	$(TOP_MAKE) route views
 	$(MAKE) --no-print-directory top-sdc-views-all
-	$(MAKE) --no-print-directory revb
 	@status=0; \
 	signoff run signoff/iocb_port.toml $(SIGNOFF_FLAGS) --out build/signoff/iocb_port || status=1; \
 	signoff run signoff/iocb.toml $(SIGNOFF_FLAGS) --out build/signoff/iocb || status=1; \
-	signoff run signoff/iocb_revb.toml $(SIGNOFF_FLAGS) --out build/signoff/iocb_revb || status=1; \
-	$(MAKE) --no-print-directory revb-checks || status=1; \
 	$(MAKE) --no-print-directory check-views check-views-broken || status=1; \
 	$(TOP_MAKE) clock-report || status=1; \
 	$(TOP_MAKE) flat-timing || status=1; \
@@ -399,24 +338,6 @@ signoff:
 	$(MAKE) --no-print-directory view-arcs || status=1; \
 	exit $$status
 
-# The project's scripts on revision B: its views, clocks, flat timing, scan
-# shift, reset runs at revision B, spare cells and the gate-level check of
-# RETRIED's clock branches
-.PHONY: revb-checks
-revb-checks:
-	@status=0; \
-	$(MAKE) --no-print-directory check-revb-views || status=1; \
-	$(TOP_MAKE) revb-clock-report || status=1; \
-	$(TOP_MAKE) flat-timing FLAT_TOP_NETLIST=$(REVB_RESULTS)/12_final.v FLAT_TOP_SPEF=$(REVB_RESULTS)/12_final.spef \
-	  FLAT_TIMING_DIR=build/flat_timing_revb FLAT_TIMING_TABLE=$(REVB_RESULTS)/reports/flat_timing.rst || status=1; \
-	$(MAKE) --no-print-directory scan-shift SCAN_SHIFT_LEVELS=iocb TOP_FINAL_NETLIST=$(REVB_RESULTS)/12_final.v \
-	  SCAN_SHIFT_DIR=build/scan_shift_revb || status=1; \
-	$(MAKE) --no-print-directory random-start RANDOM_START_DEFINES=-DIOCB_REVISION=1 \
-	  RANDOM_START_DIR=build/random_start_revb || status=1; \
-	$(MAKE) --no-print-directory check-revb-spares || status=1; \
-	$(MAKE) --no-print-directory revb-clock-check revb-clock-check-broken || status=1; \
-	exit $$status
-
 clean:
-	rm -rf build/iocb_port build/iocb build/iocb_revb build/signoff build/model build/equivalence build/views_broken \
-	  build/sdc_views build/spares_broken build/view_arcs build/top_cells build/flat_timing build/scan_shift build/flat_timing_revb build/scan_shift_revb build/random_start_revb build/revb_clock_check build/lef_broken
+	rm -rf build/iocb_port build/iocb build/signoff build/model build/equivalence build/views_broken \
+	  build/sdc_views build/spares_broken build/view_arcs build/top_cells build/flat_timing build/scan_shift

@@ -25,6 +25,9 @@
     "rtl/iocb.sv"
   ],
   "inc": [],
+  "defines": {
+    "IOCB_REVISION": "1"
+  },
   "clocks": [
     {
       "port": "clk_core",
