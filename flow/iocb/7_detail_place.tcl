@@ -73,6 +73,41 @@ proc snake {flops band_height} {
   lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $entry 2 }
 }
 
+# Chain order by clock branch
+# A shift hop between two branches of the tree (a bank gate and the regional
+# gate, or two gates) carries their skew into its hold check. The flops of
+# each branch, the cells that drive their clock pins before the tree is
+# built, therefore stand together in a chain, in snake order, and the
+# branches follow one another in the snake order of their middle points.
+proc branch_order {flops band_height} {
+  set branches [dict create]
+  foreach inst $flops {
+    set driver [driver_of [[$inst findITerm CLK] getNet]]
+    set branch [expr {$driver eq "" ? "port" : [[$driver getInst] getName]}]
+    dict lappend branches $branch $inst
+  }
+  set keyed {}
+  dict for {branch members} $branches {
+    set sum_x 0
+    set sum_y 0
+    foreach inst $members {
+      lassign [center $inst] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set x [expr {$sum_x / [llength $members]}]
+    set band [expr {-(($sum_y / [llength $members]) / $band_height)}]
+    set along [expr {$band % 2 ? -$x : $x}]
+    lappend keyed [list $band $along [snake $members $band_height]]
+  }
+  set ordered {}
+  foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+    lappend ordered {*}[lindex $entry 2]
+  }
+  puts "scan stitch: [dict size $branches] clock branches"
+  return $ordered
+}
+
 # Chains
 # Each domain's snake is cut into equal pieces, one a chain. A chain must not
 # end on a synchronizer's first stage, whose output may feed nothing but the
@@ -89,7 +124,7 @@ file mkdir $build/reports
 set chain_list [open $build/reports/scan_chains.txt w]
 set chain_order {}
 dict for {clock numbers} $chains {
-  set ordered [snake [dict get $domains $clock] $band_height]
+  set ordered [branch_order [dict get $domains $clock] $band_height]
   set count [llength $numbers]
   set size [expr {([llength $ordered] + $count - 1) / $count}]
   foreach chain $numbers {
