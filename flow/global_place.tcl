@@ -53,6 +53,7 @@ set clock_pin [[$block findBTerm clk_core] getBBox]
 set pin_x [expr {([$clock_pin xMin] + [$clock_pin xMax]) / 2}]
 foreach gate [get_cells -filter "ref_name =~ ICG*"] {
   set inst [$block findInst [get_full_name $gate]]
+  if {[[$inst findITerm CLK] getNet] ne [[$block findBTerm clk_core] getNet]} continue
   set chain [list $inst]
   set input [$inst findITerm ENA]
   while {[set inst [driver_of [$input getNet]]] ne ""} {

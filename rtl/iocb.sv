@@ -776,6 +776,7 @@ module iocb #(
     .clk_core       (clk_core),
     .clk_store      (clk_store),
     .rst_n          (rst_core_sync_n),
+    .scan_en        (scan_en),
     .store_open     (store_open),
     .write_valid    (ram_wr_valid),
     .write_tag      (ram_wr_tag),

@@ -1,4 +1,4 @@
-// Regional clock gate: the kit's integrated clock gate cell
+// Clock gate of a region or of a register bank: the kit's integrated clock gate cell
 module iocb_clock_gate (
   input  logic clk,
   input  logic enable,

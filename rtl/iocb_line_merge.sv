@@ -6,10 +6,15 @@
 // new line. A line that closes is copied into the write buffer, one line a
 // cycle, and takes the next ring slot there. The buffer's two rows are then
 // written through the ram_wr tag and acknowledge, and the line becomes ready.
+// The wide data registers load rarely, so each bank sits behind a clock gate
+// of its own whose enable is the bank's load condition. These bank gates are
+// held open by scan_en, not test_mode, because a bank has no enable left and
+// would load every cycle behind a gate held open in function.
 module iocb_line_merge (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         checks_on,
+  input  logic         scan_en,
 
   // stream FIFO
   input  logic         fifo_empty,
@@ -73,11 +78,14 @@ module iocb_line_merge (
   // Open lines
   logic [2:0]   line_valid_q;
   logic [2:0]   line_sealed_q;
-  logic [33:0]  line_addr_q     [3];
   logic [3:0]   line_mask_q     [3];
-  logic [13:0]  line_deadline_q [3];
   logic [9:0]   line_timer_q    [3];
+  // Each line's and each beat's bank is loaded on a gated clock of its own.
+  /* verilator lint_off MULTIDRIVEN */
+  logic [33:0]  line_addr_q     [3];
+  logic [13:0]  line_deadline_q [3];
   logic [511:0] line_data_q     [3];
+  /* verilator lint_on MULTIDRIVEN */
   logic         fence_pending_q;
 
   // Write buffer and row writer
@@ -126,6 +134,8 @@ module iocb_line_merge (
   logic [33:0]  close_addr;
   logic [3:0]   close_mask;
   logic [13:0]  close_deadline;
+  logic         clk_buffer;
+  logic         clk_row;
 
   // FIFO read
   assign merge_free = !merge_valid_q || merge_go;
@@ -252,6 +262,7 @@ module iocb_line_merge (
   for (genvar p = 0; p < 3; p++) begin : g_line
     logic touch;
     logic open_new;
+    logic clk_open;
 
     assign touch = merge_go && merge_q.write && merge_on_plane[p];
     assign open_new = touch && !can_merge;
@@ -274,11 +285,20 @@ module iocb_line_merge (
       end
     end
 
+    // Line address and deadline, loaded when the line opens
+    iocb_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (open_new),
+      .test_mode (scan_en),
+      .gclk      (clk_open)
+    );
+
+    always_ff @(posedge clk_open) begin
+      line_addr_q[p] <= merge_q.line;
+      line_deadline_q[p] <= stamp;
+    end
+
     always_ff @(posedge clk) begin
-      if (open_new) begin
-        line_addr_q[p] <= merge_q.line;
-        line_deadline_q[p] <= stamp;
-      end
       if (touch) begin
         line_mask_q[p] <= merged_mask;
         line_timer_q[p] <= 10'd0;
@@ -287,11 +307,19 @@ module iocb_line_merge (
       end
     end
 
+    // Line data, one bank a beat
     for (genvar b = 0; b < 4; b++) begin : g_beat
-      always_ff @(posedge clk) begin
-        if (touch && merge_q.beat == 2'(b)) begin
-          line_data_q[p][128*b +: 128] <= merge_q.data;
-        end
+      logic clk_beat;
+
+      iocb_clock_gate u_gate (
+        .clk       (clk),
+        .enable    (touch && merge_q.beat == 2'(b)),
+        .test_mode (scan_en),
+        .gclk      (clk_beat)
+      );
+
+      always_ff @(posedge clk_beat) begin
+        line_data_q[p][128*b +: 128] <= merge_q.data;
       end
     end
   end
@@ -329,14 +357,20 @@ module iocb_line_merge (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (alloc) begin
-      buffer_data_q <= close_data;
-      buffer_addr_q <= close_addr;
-      buffer_mask_q <= close_mask;
-      buffer_deadline_q <= close_deadline;
-      buffer_slot_q <= ring_tail;
-    end
+  // Buffer contents, loaded on allocation
+  iocb_clock_gate u_gate_buffer (
+    .clk       (clk),
+    .enable    (alloc),
+    .test_mode (scan_en),
+    .gclk      (clk_buffer)
+  );
+
+  always_ff @(posedge clk_buffer) begin
+    buffer_data_q <= close_data;
+    buffer_addr_q <= close_addr;
+    buffer_mask_q <= close_mask;
+    buffer_deadline_q <= close_deadline;
+    buffer_slot_q <= ring_tail;
   end
 
   assign slot_write = buffer_new_q;
@@ -375,12 +409,17 @@ module iocb_line_merge (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (row_start) begin
-      row_data_q <= buffer_data_q[255:0];
-    end else if (row_second) begin
-      row_data_q <= buffer_data_q[511:256];
-    end
+  // Row data. The gate opens at the start of either row, and the two starts
+  // never coincide, so row_start alone picks the half.
+  iocb_clock_gate u_gate_row (
+    .clk       (clk),
+    .enable    (row_start || row_second),
+    .test_mode (scan_en),
+    .gclk      (clk_row)
+  );
+
+  always_ff @(posedge clk_row) begin
+    row_data_q <= row_start ? buffer_data_q[255:0] : buffer_data_q[511:256];
   end
 
   assign ram_wr_valid = row_valid_q;

@@ -13,6 +13,7 @@ module iocb_line_queue #(
   input  logic        rst_n,
   input  logic        checks_on,
   input  logic        core_run,
+  input  logic        scan_en,
 
   // line merge
   input  logic        alloc,
@@ -88,9 +89,12 @@ module iocb_line_queue #(
   } offer_t;
 
   // Slots
+  // Each slot is loaded on a gated clock of its own.
+  /* verilator lint_off MULTIDRIVEN */
   logic [33:0]      slot_addr_q     [LINES];
   logic [3:0]       slot_mask_q     [LINES];
   logic [13:0]      slot_deadline_q [LINES];
+  /* verilator lint_on MULTIDRIVEN */
   logic [LINES-1:0] complete_q;
 
   // Pointers
@@ -145,12 +149,23 @@ module iocb_line_queue #(
     end
   end
 
-  // Slot contents, written from the write buffer the cycle after allocation
-  always_ff @(posedge clk) begin
-    if (slot_write) begin
-      slot_addr_q[slot_index] <= slot_addr;
-      slot_mask_q[slot_index] <= slot_mask;
-      slot_deadline_q[slot_index] <= slot_deadline;
+  // Slot contents, written from the write buffer the cycle after allocation,
+  // one clock gate a slot. The gates are held open by scan_en alone, since a
+  // slot has no enable of its own and test_mode may be high in function.
+  for (genvar i = 0; i < LINES; i++) begin : g_slot
+    logic clk_slot;
+
+    iocb_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (slot_write && slot_index == 5'(i)),
+      .test_mode (scan_en),
+      .gclk      (clk_slot)
+    );
+
+    always_ff @(posedge clk_slot) begin
+      slot_addr_q[i] <= slot_addr;
+      slot_mask_q[i] <= slot_mask;
+      slot_deadline_q[i] <= slot_deadline;
     end
   end
 

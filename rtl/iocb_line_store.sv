@@ -5,11 +5,13 @@
 // tag of the last row written for that stream. Read data is registered beside
 // the SRAM in the next cycle, then gathered into one register a cycle later.
 // A register beside an SRAM that was not read holds zeros, so the gathering is
-// a plain OR that needs no select across the band.
+// a plain OR that needs no select across the band. Each of these registers has
+// a clock gate of its own, open only while it loads or clears.
 module iocb_line_store (
   input  logic                  clk_core,
   input  logic                  clk_store,
   input  logic                  rst_n,
+  input  logic                  scan_en,
   input  logic                  store_open,
 
   input  logic [7:0]            write_valid,
@@ -32,7 +34,10 @@ module iocb_line_store (
   logic [7:0]          write_new;
   logic [7:0]          read_pending_q;
   logic [7:0]          collect_q;
+  // Each SRAM's register is loaded on a gated clock of its own.
+  /* verilator lint_off MULTIDRIVEN */
   logic [7:0][255:0]   row_data_q;
+  /* verilator lint_on MULTIDRIVEN */
   logic [255:0]        collected;
   logic [255:0]        read_data_q;
 
@@ -68,13 +73,35 @@ module iocb_line_store (
 
   // Read data beside each SRAM
   // The store gate stays open for the edge after a read's data is taken, so
-  // every register is back at zero before the gate can close.
-  always_ff @(posedge clk_store) begin
-    for (int s = 0; s < 8; s++) begin
-      if (read_pending_q[s]) begin
-        row_data_q[s] <= ram_read_data[s];
-      end else begin
-        row_data_q[s] <= '0;
+  // every register is back at zero before the gate can close. A register only
+  // holds data in the cycle after it loads, when collect_q is set, so its own
+  // gate opens for read_pending_q and collect_q alone. The gate also opens in
+  // reset, which clears whatever the register powered up with. As the gate is
+  // the register's only hold, scan_en rather than test_mode holds it open.
+  // Each register is cut into 16-bit slices, one gate a slice, so that a gate
+  // drives its flops with no tree behind it and the gated flops come no later
+  // than the other leaves of the store's tree.
+  for (genvar s = 0; s < 8; s++) begin : g_row
+    logic row_open;
+
+    assign row_open = read_pending_q[s] || collect_q[s] || !rst_n;
+
+    for (genvar k = 0; k < 16; k++) begin : g_slice
+      logic clk_row;
+
+      iocb_clock_gate u_gate (
+        .clk       (clk_store),
+        .enable    (row_open),
+        .test_mode (scan_en),
+        .gclk      (clk_row)
+      );
+
+      always_ff @(posedge clk_row) begin
+        if (read_pending_q[s]) begin
+          row_data_q[s][16*k +: 16] <= ram_read_data[s][16*k +: 16];
+        end else begin
+          row_data_q[s][16*k +: 16] <= '0;
+        end
       end
     end
   end

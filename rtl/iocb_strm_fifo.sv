@@ -7,6 +7,7 @@ module iocb_strm_fifo #(
   input  logic             clk_gated,
   input  logic             strm_checks_on,
   input  logic             core_checks_on,
+  input  logic             scan_en,
 
   // stream side
   input  logic             push,
@@ -24,7 +25,10 @@ module iocb_strm_fifo #(
   output logic [WIDTH-1:0] head_word
 );
 
+  // Each entry is loaded on a gated clock of its own.
+  /* verilator lint_off MULTIDRIVEN */
   logic [WIDTH-1:0] entry_q [8];
+  /* verilator lint_on MULTIDRIVEN */
   logic [3:0]       write_binary_q;
   logic [3:0]       write_gray_q;
   logic [3:0]       write_gray_seen;
@@ -43,10 +47,21 @@ module iocb_strm_fifo #(
     return {gray[3], ^gray[3:2], ^gray[3:1], ^gray[3:0]};
   endfunction
 
-  // Storage
-  always_ff @(posedge clk_strm) begin
-    if (push) begin
-      entry_q[write_binary_q[2:0]] <= push_word;
+  // Storage, one clock gate an entry
+  // The gates are held open by scan_en alone, since an entry has no enable of
+  // its own and test_mode may be high in function.
+  for (genvar i = 0; i < 8; i++) begin : g_entry
+    logic clk_entry;
+
+    iocb_clock_gate u_gate (
+      .clk       (clk_strm),
+      .enable    (push && write_binary_q[2:0] == 3'(i)),
+      .test_mode (scan_en),
+      .gclk      (clk_entry)
+    );
+
+    always_ff @(posedge clk_entry) begin
+      entry_q[i] <= push_word;
     end
   end
 

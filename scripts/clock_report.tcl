@@ -114,6 +114,7 @@ set earliest_pin ""
 set latest_pin ""
 set derated_earliest 1e9
 set gates {}
+set bank_gates 0
 set stream_arrivals [dict create]
 set cells 0
 set slvt 0
@@ -124,8 +125,15 @@ foreach inst [$block getInsts] {
   if {[string match *_ASAP7_75t_SL $master]} {
     incr slvt
   }
+  # A regional gate takes clk_core straight from the trunk. The bank gates
+  # stand behind a regional gate, or on a stream clock.
   if {[string match ICG* $master]} {
-    lappend gates $inst
+    lassign [trace_clock [$inst findITerm CLK]] port gated
+    if {$port eq "clk_core" && !$gated} {
+      lappend gates $inst
+    } else {
+      incr bank_gates
+    }
     continue
   }
   if {![regexp {^(DFF|SDF)} $master]} continue
@@ -221,7 +229,8 @@ set figures [list \
   [list "skew (ps)" $skew $skew_limit [expr {$skew <= $skew_limit}]] \
   [list "registers behind a gate (%)" $coverage $coverage_least [expr {$coverage >= $coverage_least}]] \
   [list "SLVT cells (%)" $slvt_share $slvt_most [expr {$slvt_share <= $slvt_most}]]]
-puts [format "clk_core registers %d, behind a gate %d; cells %d, SLVT %d" $registers $behind $cells $slvt]
+puts [format "clk_core registers %d, behind a gate %d; cells %d, SLVT %d; bank gates %d" \
+  $registers $behind $cells $slvt $bank_gates]
 puts [format "earliest register %s at %.1f ps, latest %s at %.1f ps" $earliest_pin $earliest $latest_pin $latest]
 puts [format "early derated arrival to late arrival: %.1f ps" [expr {$latest - $derated_earliest}]]
 foreach figure $figures {

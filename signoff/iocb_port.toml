@@ -143,3 +143,14 @@ reason = "cfg_valid after its core register, core to stream"
 scheme = "qualified"
 from = ["u_fifo.entry_q*"]
 reason = "FIFO words, read only behind the synchronized write pointer"
+
+# Release 1.3 recovery: power at the sustained workload at least 10% below
+# release 1.2's 9.254 mW, and cell area after routing not above its 4,697 um2
+# (specification, Power and area)
+[[goal]]
+figure = "power_mw"
+max = 8.328
+
+[[goal]]
+figure = "cell_area_um2"
+max = 4697

@@ -91,6 +91,7 @@ set clock_pin [[$block findBTerm clk_core] getBBox]
 set next_x [expr {([$clock_pin xMin] + [$clock_pin xMax]) / 2 + [ord::microns_to_dbu $root_clearance]}]
 foreach gate [get_cells -filter "ref_name =~ ICG*"] {
   set inst [$block findInst [get_full_name $gate]]
+  if {[[$inst findITerm CLK] getNet] ne [[$block findBTerm clk_core] getNet]} continue
   set next_x [fix_in_top_row $inst $next_x]
   set input [$inst findITerm ENA]
   while {[set inst [driver_of [$input getNet]]] ne ""} {

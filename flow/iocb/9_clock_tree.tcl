@@ -66,13 +66,29 @@ foreach iterm [$root_net getITerms] {
     dict lappend leaves top $iterm
   }
 }
-dict for {region gate} $gates {
-  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
-    if {[[$iterm getMTerm] getName] eq "CLK"} {
-      dict lappend leaves $region $iterm
+
+# A region's registers include those behind its bank gates. A bank gate
+# drives a small bank straight, and a larger one through a tree of its own.
+set bank_nets {}
+proc region_leaves {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "CLK"} continue
+    set inst [$iterm getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      set bank_net [[$inst findITerm GCLK] getNet]
+      lappend ::bank_nets $bank_net
+      lappend pins {*}[region_leaves $bank_net]
+    } else {
+      lappend pins $iterm
     }
   }
+  return $pins
 }
+dict for {region gate} $gates {
+  dict set leaves $region [region_leaves [[$gate findITerm GCLK] getNet]]
+}
+puts "clock tree: [llength $bank_nets] bank gates behind the regional gates"
 dict for {region pins} $leaves {
   puts "clock tree: [llength $pins] registers in region $region"
 }
@@ -202,6 +218,11 @@ foreach inst [$block getInsts] {
 set tree_nets [lmap net $tap_nets { $net getName }]
 dict for {region gate} $gates {
   lappend tree_nets [[[$gate findITerm GCLK] getNet] getName]
+}
+foreach net $bank_nets {
+  if {[llength [$net getITerms]] > $bank_tree_least} {
+    lappend tree_nets [$net getName]
+  }
 }
 lappend tree_nets [[[$block findBTerm pclk] getNet] getName]
 clock_tree_synthesis -clk_nets $tree_nets -buf_list $cts_buffers -root_buf $cts_root_buffer \

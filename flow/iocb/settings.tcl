@@ -8,8 +8,10 @@ set site asap7sc7p5t
 set thread_count 6
 
 # Cells kept out of repair: the kit's weakest sizes and the delay cells,
-# scan and clock gate cells, and DFFHQx4, which has no scan twin
-set dont_use {*x1p*_ASAP7_75t_* *xp*_ASAP7_75t_* SDF* ICG* DFFHQx4_*}
+# scan and clock gate cells, DFFHQx4, which has no scan twin, and the RVT and
+# SLVT flops, so that the spare flops stay LVT like every register
+set dont_use {*x1p*_ASAP7_75t_* *xp*_ASAP7_75t_* SDF* ICG* DFFHQx4_*
+  DFFHQN*_ASAP7_75t_R DFFHQN*_ASAP7_75t_SL DFFASRHQN*_ASAP7_75t_R DFFASRHQN*_ASAP7_75t_SL}
 
 # Floorplan (um)
 set core_margin 1.08
@@ -126,6 +128,8 @@ set partition_clock_latency 187
 set delay_buffer BUFx4_ASAP7_75t_L
 set delay_step 20.0
 set sram_clock_lead 60
+# A bank gate drives up to this many pins with no tree behind it.
+set bank_tree_least 24
 set hold_margin 10
 # The constraints' hold uncertainty, and what the routed ECO adds to it at
 # the partitions' clock pins for sign-off's own extraction of the trunk
