@@ -127,3 +127,23 @@ view-arcs:
 	  done; \
 	done
 	$(VIEW_ARCS) -log $(VIEW_ARCS_DIR)/table.log scripts/view_arcs.tcl
+
+# Leakage of each routed level at one corner, in total and by threshold, with
+# a table an instance for scripts/power_table.py. Pin duties come from each
+# level's sign-off activity.
+LEAKAGE_CORNER ?= SS
+LEAKAGE_DIR ?= build/leakage
+LEAKAGE_VIEW = $(IOCB_PORT_VIEWS)/iocb_port_$(shell echo $(LEAKAGE_CORNER) | tr A-Z a-z).lib
+LEAKAGE := laypnr -threads 4 -no_init -no_splash -exit
+.PHONY: leakage
+leakage:
+	mkdir -p $(LEAKAGE_DIR)
+	LEAKAGE_DB=build/iocb_port/11_final.odb LEAKAGE_CORNER=$(LEAKAGE_CORNER) \
+	  LEAKAGE_ACTIVITY=build/signoff/iocb_port/activity/activity.tcl \
+	  LEAKAGE_OUT=$(LEAKAGE_DIR)/iocb_port_$(LEAKAGE_CORNER).tsv \
+	  $(LEAKAGE) -log $(LEAKAGE_DIR)/iocb_port_$(LEAKAGE_CORNER).log scripts/leakage_ss.tcl
+	LEAKAGE_DB=$(RESULTS_DIR)/12_final.odb LEAKAGE_CORNER=$(LEAKAGE_CORNER) \
+	  LEAKAGE_PARTITION_LIB=$(LEAKAGE_VIEW) \
+	  LEAKAGE_ACTIVITY=build/signoff/iocb/activity/activity.tcl \
+	  LEAKAGE_OUT=$(LEAKAGE_DIR)/iocb_$(LEAKAGE_CORNER).tsv \
+	  $(LEAKAGE) -log $(LEAKAGE_DIR)/iocb_$(LEAKAGE_CORNER).log scripts/leakage_ss.tcl
