@@ -261,6 +261,29 @@ top-cells:
 	  build/iocb_port/views/iocb_port.lef \
 	  --signoff-report $(TOP_SIGNOFF_REPORT) --out doc/top_cells.rst
 
+# Power, leakage and cells of both levels by kind, group, module, threshold
+# and origin, from their last sign-off runs (build/power/*.rst)
+CELL_LEFS_AND_RAM = $(CELL_LEFS_ALL) $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef
+.PHONY: power-tables
+power-tables:
+	$(TOP_MAKE) leakage
+	mkdir -p build/power
+	python3 scripts/top_cells.py --level iocb_port --def build/iocb_port/11_final.def \
+	  --synth build/iocb_port/synth/synth.v --lef $(CELL_LEFS_ALL) \
+	  --signoff-report build/signoff/iocb_port/report.json --instances-out build/power/iocb_port_origin.tsv \
+	  --out build/power/iocb_port_cells.rst
+	python3 scripts/top_cells.py --def build/iocb/12_final.def --before-eco build/iocb/11_route.def \
+	  --synth build/iocb/synth/synth.v --lef $(CELL_LEFS_AND_RAM) build/iocb_port/views/iocb_port.lef \
+	  --signoff-report build/signoff/iocb/report.json --instances-out build/power/iocb_origin.tsv \
+	  --out build/power/iocb_cells.rst
+	python3 scripts/power_table.py build/signoff/iocb_port --level iocb_port \
+	  --leakage build/leakage/iocb_port_SS.tsv --origin build/power/iocb_port_origin.tsv \
+	  --out build/power/iocb_port_power.rst
+	python3 scripts/power_table.py build/signoff/iocb --level iocb \
+	  --leakage build/leakage/iocb_SS.tsv --origin build/power/iocb_origin.tsv \
+	  --partition-run build/signoff/iocb_port --partition-leakage build/leakage/iocb_port_SS.tsv \
+	  --out build/power/iocb_power.rst
+
 # Bump sources of the top's sign-off configuration, from its routed grid
 # (the block between the markers in signoff/iocb.toml is generated)
 power-sources:

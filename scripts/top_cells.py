@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Where the routed top's cells come from, as a table for the specification."""
+"""Where a routed level's cells come from, as a table for the specification."""
 
 import argparse
 import collections
@@ -9,7 +9,9 @@ import sys
 
 UNITS = ["u_commit.u_sched", "u_commit.u_tracker", "u_commit.u_chi_link",
          "u_commit.u_read_path", "u_line_store", "u_apb_regs", "u_cfg_sync"]
+PORT_UNITS = ["u_front", "u_fifo", "u_merge", "u_queue", "u_resp", "u_ctrl"]
 OTHERS = "others"
+REGISTERS = ("registers", "scan flops")
 PARTITION = "iocb_port"
 SRAM = "fakeram7_64x256"
 
@@ -123,7 +125,7 @@ def read_synth(path):
 # Classes
 
 def unit_of(name):
-    for unit in UNITS:
+    for unit in LEVEL["units"]:
         if name.startswith(unit + "."):
             return unit
     return OTHERS
@@ -158,6 +160,50 @@ def partition_interface(partition, pin):
 INTERFACE_ORDER = ([f"stream {n} AXI" for n in range(8)] + ["CHI", "APB", "resets", "scan"]
                    + [f"partition {n} link" for n in range(8)]
                    + [f"SRAM {n}" for n in range(8)])
+
+
+def partition_port_interface(port):
+    name = re.sub(r"\[.*", "", port)
+    for prefix, interface in (("strm_", "stream AXI"), ("ram_wr_", "row writes"),
+                              ("line_", "offers and pops"), ("done_", "completions"),
+                              ("cfg_", "configuration")):
+        if name.startswith(prefix):
+            return interface
+    if name in ("rst_core_n", "rst_strm_n"):
+        return "resets"
+    if name in ("scan_en", "test_mode") or re.match(r"scan_(in|out)$", name):
+        return "scan"
+    raise Failure(f"port {port} belongs to no interface")
+
+
+# What differs between the top and the partition. The top's clock cells come
+# from the trunk stage and the tree builder, the partition's from the tree
+# builder alone, and each region tree is named by the root above it.
+LEVELS = {
+    "iocb": {
+        "units": UNITS,
+        "port_interface": port_interface,
+        "interfaces": INTERFACE_ORDER,
+        "tree_cells": r"(clkbuf_|clock_delay_(top|sched|store)_)",
+        "regions": {"clock_tap_top_buffer": "region tree, ungated top", "pclk": "pclk tree",
+                    "u_gate_ctrl.u_gate_store.u_icg": "region tree, line store",
+                    "u_gate_ctrl.u_gate_sched.u_icg": "region tree, scheduler"},
+        "hold": "tree and global route stages",
+        "scan_flops": False,
+    },
+    "iocb_port": {
+        "units": PORT_UNITS,
+        "port_interface": partition_port_interface,
+        "interfaces": ["stream AXI", "row writes", "offers and pops", "completions",
+                       "configuration", "resets", "scan"],
+        "tree_cells": r"clkbuf_",
+        "regions": {"clk_strm": "clk_strm tree", "clk_core": "clk_core tree, ungated",
+                    "u_gate.u_icg": "clk_core tree, behind the gate"},
+        "hold": "tree and global route stages",
+        "scan_flops": True,
+    },
+}
+LEVEL = LEVELS["iocb"]
 
 
 def classify(components, ports, nets, before_eco, synth, masters):
@@ -244,19 +290,17 @@ def classify(components, ports, nets, before_eco, synth, masters):
             driver, pin = drivers[clock_input[0]]
             if driver == "PIN":
                 return pin
-            if re.match(r"(clkbuf_|clock_delay_(top|sched|store)_)", driver):
+            if re.match(LEVEL["tree_cells"], driver):
                 name = driver
                 continue
             return driver
         raise Failure(f"clock cell {name} lies on a loop")
 
-    regions = {"clock_tap_top_buffer": "region tree, ungated top", "pclk": "pclk tree",
-               "u_gate_ctrl.u_gate_store.u_icg": "region tree, line store",
-               "u_gate_ctrl.u_gate_sched.u_icg": "region tree, scheduler"}
+    regions = LEVEL["regions"]
     for name in clock_cells:
         if name in classes:
             continue
-        if not re.match(r"(clkbuf_|clock_delay_(top|sched|store)_)", name):
+        if not re.match(LEVEL["tree_cells"], name):
             raise Failure(f"clock cell {name} fits no part of the clock tree")
         root = tree_root(name)
         if root not in regions:
@@ -267,7 +311,8 @@ def classify(components, ports, nets, before_eco, synth, masters):
     synthesized = [name for name in components if name not in classes and name in synth]
     for name in synthesized:
         if is_register(name):
-            classes[name] = ("registers", unit_of(name))
+            scan = LEVEL["scan_flops"] and components[name].startswith("SDF")
+            classes[name] = ("scan flops" if scan else "registers", unit_of(name))
 
     # Flow-added cells by the names that the tools give them
     repeaters = set()
@@ -290,7 +335,7 @@ def classify(components, ports, nets, before_eco, synth, masters):
         elif re.match(r"remap\d+$", name):
             classes[name] = ("timing", "logic rebuilt")
         elif re.match(r"hold\d+$", name):
-            classes[name] = ("hold", "tree and global route stages")
+            classes[name] = ("hold", LEVEL["hold"])
             repeaters.add(name)
         elif re.match(r"eco_slew_buffer\d*$", name):
             raise Failure(f"{name} is an ECO buffer but stands in the database before the ECO")
@@ -304,7 +349,7 @@ def classify(components, ports, nets, before_eco, synth, masters):
     # goes to the nearest register that feeds it, and the rest (constants
     # into pins) to others.
     traversed = {name for name in components
-                 if classes.get(name, ("",))[0] not in ("macros", "physical", "clock", "registers")
+                 if classes.get(name, ("",))[0] not in ("macros", "physical", "clock") + REGISTERS
                  and not is_register(name)}
 
     def spread(seeds, step):
@@ -330,7 +375,7 @@ def classify(components, ports, nets, before_eco, synth, masters):
     backward = collections.defaultdict(collections.Counter)
     forward = collections.defaultdict(collections.Counter)
     for name in components:
-        if classes.get(name, ("",))[0] != "registers":
+        if classes.get(name, ("",))[0] not in REGISTERS:
             continue
         for pin, net in inputs[name]:
             driver = drivers.get(net, ("PIN",))[0]
@@ -370,7 +415,7 @@ def classify(components, ports, nets, before_eco, synth, masters):
         root = find(net)
         for inst, pin in ends:
             if inst == "PIN":
-                interfaces[root].add(port_interface(pin))
+                interfaces[root].add(LEVEL["port_interface"](pin))
             elif inst in repeaters:
                 continue
             elif components[inst] == PARTITION:
@@ -380,7 +425,7 @@ def classify(components, ports, nets, before_eco, synth, masters):
                 sram = re.search(r"u_ram(\d+)", inst).group(1)
                 interfaces[root].add(f"SRAM {sram}")
             elif drivers.get(net, ("",))[0] == inst:
-                if classes.get(inst, ("",))[0] == "registers":
+                if classes.get(inst, ("",))[0] in REGISTERS:
                     owners[root][unit_of(inst)] += 1
                 else:
                     owners[root][feeds.get(inst) or fed.get(inst) or OTHERS] += 1
@@ -404,14 +449,15 @@ def classify(components, ports, nets, before_eco, synth, masters):
             continue
         roots = {find(net) for pin, net in inputs[name]} | {find(net) for net in outputs[name]}
         touched = set().union(*(interfaces[root] for root in roots))
-        ranked = [interface for interface in INTERFACE_ORDER if interface in touched]
+        ranked = [interface for interface in LEVEL["interfaces"] if interface in touched]
         if ranked:
             part = ranked[0]
         else:
             votes = sum((owners[root] for root in roots), collections.Counter())
             if not votes:
                 raise Failure(f"{name} joins nets with no driver and no pin")
-            part = "inside the top, " + min(votes, key=lambda unit: (-votes[unit], unit))
+            inside = "inside the top, " if LEVEL is LEVELS["iocb"] else "inside the partition, "
+            part = inside + min(votes, key=lambda unit: (-votes[unit], unit))
         classes[name] = (kind, part + (", driving nothing" if name in dead else ""))
 
     missing = [name for name in components if name not in classes]
@@ -424,6 +470,7 @@ def classify(components, ports, nets, before_eco, synth, masters):
 # Table
 
 GROUPS = [
+    ("scan flops", "scan flops"),
     ("registers", "synthesized registers"),
     ("logic", "synthesized logic"),
     ("port buffers", "port buffers"),
@@ -443,15 +490,23 @@ or else of the nearest register that feeds it. A buffer is counted with the
 interface of the nets that it and its neighbouring buffers join (a top port, a
 partition pin or an SRAM pin), or else with the unit of the logic that drives
 them."""
+PORT_RULES = """\
+Synthesis names its registers but leaves most logic anonymous, so a cell of
+logic is counted with the unit of the nearest register whose inputs it feeds,
+or else of the nearest register that feeds it. A buffer is counted with the
+interface of the nets that it and its neighbouring buffers join (by partition
+port), or else with the unit of the logic that drives them."""
 
 
 def part_order(kind, part):
-    where = re.sub(r"^inside the top, |, driving nothing$", "", part)
-    if where in INTERFACE_ORDER:
-        return (INTERFACE_ORDER.index(where), part)
-    if where in UNITS + [OTHERS]:
-        return (len(INTERFACE_ORDER) + (UNITS + [OTHERS]).index(where), part)
-    return (len(INTERFACE_ORDER) + len(UNITS) + 1, part)
+    where = re.sub(r"^inside the (top|partition), |, driving nothing$", "", part)
+    interfaces = LEVEL["interfaces"]
+    units = LEVEL["units"] + [OTHERS]
+    if where in interfaces:
+        return (interfaces.index(where), part)
+    if where in units:
+        return (len(interfaces) + units.index(where), part)
+    return (len(interfaces) + len(units), part)
 
 
 def table(classes, components, masters, synth, before_eco):
@@ -494,7 +549,7 @@ def table(classes, components, masters, synth, before_eco):
     add_row("all instances", "", f"{len(classes):,}",
             f"{sum(entry[1] for entry in rows.values()):,.1f}", "")
 
-    lines += ["", RULES]
+    lines += ["", RULES if LEVEL is LEVELS["iocb"] else PORT_RULES]
 
     # Changes of master since synthesis and in the routed ECO
     scan = [0, 0.0]
@@ -512,7 +567,7 @@ def table(classes, components, masters, synth, before_eco):
             if re.sub(r"_ASAP7_75t_\w+$", "", master) == re.sub(r"_ASAP7_75t_\w+$", "", synth[name]):
                 resized[2] += 1
     eco_resized = sum(1 for name, master in components.items()
-                      if name in before_eco and before_eco[name] != master)
+                      if before_eco is not None and name in before_eco and before_eco[name] != master)
     standard = [name for name, master in synth.items() if masters[master]["class"].startswith("CORE")]
     removed = sum(1 for name in standard if name not in components)
     notes = [
@@ -521,8 +576,9 @@ def table(classes, components, masters, synth, before_eco):
         ("plain flops made scan flops", f"{scan[0]:,}", f"{scan[1]:+,.1f}"),
         ("other cells on a new master", f"{resized[0]:,}", f"{resized[1]:+,.1f}"),
         ("of them a threshold change alone", f"{resized[2]:,}", ""),
-        ("cells resized by the routed ECO", f"{eco_resized:,}", ""),
     ]
+    if before_eco is not None:
+        notes.append(("cells resized by the routed ECO", f"{eco_resized:,}", ""))
     note_width = max(len(note[0]) for note in notes) + 2
     note_rule = "=" * note_width + "  " + "=" * 8 + "  " + "=" * 12
     lines += ["", note_rule,
@@ -536,19 +592,30 @@ def table(classes, components, masters, synth, before_eco):
 def main():
     parser = argparse.ArgumentParser(description=__doc__.split("\n")[0])
     parser.add_argument("--def", dest="final", required=True)
-    parser.add_argument("--before-eco", required=True)
+    parser.add_argument("--level", choices=sorted(LEVELS), default="iocb")
+    parser.add_argument("--before-eco", help="the layout before the routed ECO (the top's)")
     parser.add_argument("--synth", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--signoff-report")
+    parser.add_argument("--instances-out", help="instance, master, class and part, one row an instance")
     args = parser.parse_args()
+    global LEVEL
+    LEVEL = LEVELS[args.level]
 
     try:
         masters = read_lefs(args.lef)
         components, ports, nets = read_def(args.final)
-        before_eco = read_def(args.before_eco, with_nets=False)[0]
+        # The partition's flow has no routed ECO, so without the layout before
+        # it every cell is taken as placed before it.
+        if args.before_eco:
+            before_eco = read_def(args.before_eco, with_nets=False)[0]
+        elif args.level == "iocb":
+            raise Failure("the top needs --before-eco")
+        else:
+            before_eco = None
         synth = read_synth(args.synth)
-        classes = classify(components, ports, nets, before_eco, synth, masters)
+        classes = classify(components, ports, nets, before_eco or components, synth, masters)
         lines, total, total_area = table(classes, components, masters, synth, before_eco)
         if args.signoff_report:
             with open(args.signoff_report) as report:
@@ -562,12 +629,19 @@ def main():
         print(f"top_cells: FAIL: {error}", file=sys.stderr)
         return 1
 
-    sources = f"{args.final}, {args.before_eco} and {args.synth} with the LEFs of their cells"
+    layouts = f"{args.final}, {args.before_eco}" if args.before_eco else args.final
+    sources = f"{layouts} and {args.synth} with the LEFs of their cells"
     if args.signoff_report:
         sources += f", held to sign-off's placed_cells in {args.signoff_report}"
     header = [f".. Generated by scripts/top_cells.py from {sources}. Do not edit.", ""]
     with open(args.out, "w") as out:
         out.write("\n".join(header + lines) + "\n")
+    if args.instances_out:
+        # Names as the timer prints them, without the DEF's escapes
+        with open(args.instances_out, "w") as out:
+            out.write("instance\tcell\tclass\tpart\n")
+            for name, (kind, part) in sorted(classes.items()):
+                out.write(f"{name.replace(chr(92), '')}\t{components[name]}\t{kind}\t{part or ''}\n")
     print("\n".join(lines))
     print(f"top_cells: {total} cells counted, {len(classes)} instances in all, written to {args.out}")
     return 0

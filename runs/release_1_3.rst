@@ -1,0 +1,216 @@
+Release 1.3
+===========
+
+Release 1.3 is to take power out of both levels without growing them. The
+partition's power must come down at least 10% from 9.254 mW, the top's own
+power (its standard cells, without the partitions and SRAMs) at least 10% from
+release 1.2's, and standard-cell area after routing must stay at or below
+release 1.2's (4,697 um2 in the partition, 6,013 um2 at the top).
+
+Baseline: release 1.2
+---------------------
+
+Every figure here comes from release 1.2's release run (``make signoff`` on a
+clean checkout of e5bc33f) and its build folder, with revision B's top
+(``iocb_revb``). Power is the sustained workload's (``test=workload``, the home
+node answering with CompDBIDResp) in mode func at the typical corner (TT),
+as sign-off computed it from that run's activity and parasitics. No sign-off
+step was run again. The tables come from ``scripts/power_table.py`` on each
+sign-off run folder, the SS leakage from ``scripts/leakage_ss.tcl`` on the
+routed databases, and the cells from ``scripts/top_cells.py`` (with
+``--level iocb_port`` for the partition).
+
+Where the top's power goes
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's 128.870 mW for the top is mostly the macros. The top's own cells
+take 13.641 mW, which is power_mw less macro_power_mw and also the sum of the
+top's standard cells in sign-off's instance table.
+
+==================================  =========  ==========
+part                                instances  power (mW)
+==================================  =========  ==========
+top's own standard cells               42,879      13.641
+partitions, 9.254 mW each                   8      74.035
+SRAMs, Liberty power                        8      17.194
+SRAMs, stated power (3.0 mW each)           8      24.000
+total (power_mw)                                  128.870
+==================================  =========  ==========
+
+The SRAMs' stated power is what ``power.macro_mw`` in
+``signoff/iocb.limits.toml`` adds on top of their Liberty view. Note that
+sign-off's internal, switching and leakage figures for the top (24.274,
+5.463 and 1.098 mW) take in the SRAMs' Liberty power but neither the
+partitions nor the SRAMs' stated power.
+
+Power by kind and group
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Sustained workload, TT. The groups are by master and by the names that the
+flow gives its cells, and they add up to sign-off's own to within 1 uW:
+clock network and clock gates to clock_power_mw, registers to
+sequential_power_mw, combinational and repair buffers to
+combinational_power_mw.
+
+=========  ===============  =====  ===============  =====
+kind       partition (mW)   share  top's own (mW)   share
+=========  ===============  =====  ===============  =====
+internal             6.940  75.0%            8.489  62.2%
+switching            2.293  24.8%            5.084  37.3%
+leakage              0.021   0.2%            0.067   0.5%
+total                9.254   100%           13.641   100%
+=========  ===============  =====  ===============  =====
+
+================================  ===============  =====  ===============  =====
+group                             partition (mW)   share  top's own (mW)   share
+================================  ===============  =====  ===============  =====
+clock network, leaf buffers                 1.949  21.1%            2.288  16.8%
+clock network, above the leaves             0.228   2.5%            0.867   6.4%
+clock gates                                 0.002   0.0%            0.008   0.1%
+registers                                   6.261  67.7%            6.531  47.9%
+combinational                               0.255   2.8%            1.241   9.1%
+repair buffers, rebuffers                   0.437   4.7%            1.881  13.8%
+repair buffers, hold                        0.088   1.0%            0.230   1.7%
+repair buffers, port                        0.033   0.4%            0.233   1.7%
+repair buffers, load and slew               0.000   0.0%            0.361   2.6%
+total                                       9.254   100%           13.641   100%
+================================  ===============  =====  ===============  =====
+
+At the top the load and slew row includes the routed ECO's 112 slew buffers
+(0.030 mW). By unit, with anonymous logic counted where
+``scripts/top_cells.py`` puts it, the largest are ``u_merge`` (2.906 mW),
+``u_queue`` (1.835 mW) and ``u_fifo`` (1.067 mW) in the partition, and
+``u_line_store`` (2.888 mW), ``u_commit.u_sched`` (1.647 mW) and
+``u_commit.u_tracker`` (1.631 mW) at the top.
+
+Nearly all register power is drawn at the clock pin. A fit of each
+single-drive flop's power against the toggle rate of its output gives 0.85 uW
+for a flop that never changes in the partition (96.7% of flop power) and
+0.91 uW at the top (88.2%). Most flops rarely change:
+
+=========  =====  ====================================  ============
+level      flops  changing in under 1% of core cycles   their power
+=========  =====  ====================================  ============
+partition  7,077  5,957 (84.2%)                         5.153 mW
+top        6,278  4,580 (73.0%)                         4.146 mW
+=========  =====  ====================================  ============
+
+Thresholds and leakage at SS
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The leakage script reads each routed database with the kit's NLDM libraries
+of one corner for LVT, RVT and SLVT. It also reads the partition's timing
+view of that corner and the SRAM's only view (typical) at the top. Pin duties
+come from sign-off's activity annotation. At TT it gives back sign-off's
+leakage exactly (0.021386 mW for the partition, 1.098 mW for the top), so
+its SS figures can stand beside them. SS is 0.63 V and 100 C. The SLVT
+limit is 28% of cells.
+
+=========  =====================  =====================  ======================
+threshold  partition cells, area  top's own cells, area  both levels, cells
+=========  =====================  =====================  ======================
+LVT        7,431, 2,634.2 um2     8,508, 2,659.5 um2     67,956 (26.4%)
+RVT        19,359, 2,060.8 um2    32,395, 3,104.1 um2    187,267 (72.8%)
+SLVT       6, 1.3 um2             1,976, 249.0 um2       2,024 (0.79%)
+=========  =====================  =====================  ======================
+
+==============================  ==============  ==============
+leakage (mW)                    TT (sign-off)   SS
+==============================  ==============  ==============
+partition, LVT                           0.019           0.177
+partition, RVT                           0.002           0.031
+partition, SLVT                          0.000           0.001
+partition, all                           0.021           0.210
+top's own cells, LVT                     0.024           0.210
+top's own cells, RVT                     0.004           0.055
+top's own cells, SLVT                    0.040           0.239
+top's own cells, all                     0.067           0.504
+SRAMs (typical view)                     1.031           1.031
+top with 8 partitions                    1.269           3.213
+==============================  ==============  ==============
+
+The partition's timing view carries no leakage, so the top's row counts each
+partition at its own figure. The SLVT share is 0.02% in the partition, 4.61%
+among the top's own cells and 0.79% over both levels. In the partition the
+LVT leakage is the flops' (every register is LVT). At the top the 1,976 SLVT
+cells leak almost half of the own cells' leakage at SS.
+
+Cells and area by origin
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The counts equal sign-off's placed_cells at both levels (26,796 and 42,879)
+and the areas its cell_area_um2. Taps, end caps and fill are left out.
+Revision B's layout holds revision A's cells, so its table was made against
+revision A's synthesized netlist and equals ``doc/top_cells.rst``.
+
+=======================  ===========  ==========  ===========  ==========
+class                    partition    area (um2)  top          area (um2)
+=======================  ===========  ==========  ===========  ==========
+scan flops, registers          7,096     2,586.8        6,286     2,291.2
+synthesized logic             14,850     1,643.9       19,058     1,993.2
+port buffers                     651        48.9        2,264       165.2
+repair buffers                 1,340       120.9        8,939       953.7
+scan                             314        32.0          244        25.9
+clock tree                       173        33.3          240        51.5
+hold buffers                   2,157       206.2        4,327       365.4
+timing repair                     45         5.0          709        70.9
+routed ECO slew buffers            0         0.0          112        16.3
+spares                           170        19.3          700        79.6
+total                         26,796     4,696.3       42,879     6,012.6
+=======================  ===========  ==========  ===========  ==========
+
+The partition's registers are 7,089 scan flops and 7 others (its regional
+gate and the reset synchronizers' asynchronous flops). The top's hold row
+includes the routed ECO's 165 hold buffers.
+
+Where a recovery can come from
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The partition must give back at least 0.925 mW (to 8.329 mW) and the top at
+least 1.364 mW of its own (to 12.277 mW). The three largest items that
+layout and synthesis control at each level are below. What a recovery could
+take back is our estimate from the figures above. None of it was measured.
+
+=========  ================================  ========  ==============================================
+level      item                              1.2 (mW)  recovery and what it could take back
+=========  ================================  ========  ==============================================
+partition  registers                         6.261     bank clock gating below the regional gate: a
+                                                       fifth of the rarely changing flops' 5.153 mW
+                                                       is 1.0 mW, with leaf switching on top
+partition  clock leaf buffers (146)          1.949     smaller leaf buffers: part of their 0.430 mW
+                                                       internal power, about 0.2 mW
+partition  rebuffers (1,333) and hold        0.525     sizing down and fewer hold buffers: a part of
+           buffers (2,157)                             0.5 mW, and up to 206 um2 of area
+top        registers                         6.531     bank gating below the line store's and
+                                                       scheduler's gates and in the tracker: a fifth
+                                                       of 4.146 mW is 0.83 mW
+top        repair buffers (15,633, of them   2.705     sizing down after routing and fewer buffers:
+           8,049 rebuffers)                            part of their 0.785 mW internal power and of
+                                                       the load they add
+top        clock network (240)               3.155     smaller leaf buffers: part of the leaves'
+                                                       0.639 mW internal power, about 0.3 mW
+=========  ================================  ========  ==============================================
+
+Bank gating is the one recovery large enough to meet the power target alone
+at either level, so we start there. Its gates cost area. One ICGx1
+(0.262 um2) for every 32 rarely changing flops comes to about 49 um2 in the
+partition and 38 um2 at the top, which a quarter fewer hold buffers would
+more than pay for (52 and 91 um2). The hold margin of 10 ps in the partition
+covers the 4 to 6 ps by which flat timing reads worse, so the margin leaves
+some room to trim. Smaller leaf buffers are bounded by sign-off's clock slew
+check, since release 1.1's routed ECO gave leaf buffers the next drive up to
+keep register clock pins under 55 ps at SS. A threshold swap by slack after
+routing matters for leakage at SS (up to 0.24 mW of the top's SLVT cells) but
+hardly for the target, since the top's SLVT cells leak 0.040 mW at TT.
+
+Unchecked and caveats
+~~~~~~~~~~~~~~~~~~~~~
+
+- Sign-off's activity comes from a run without cell delays, so glitch power
+  is left out of every power figure here.
+- The SRAMs' SS leakage is their typical view's, the only one the kit has.
+- With the timer's default activity instead of the annotation, the
+  partition's SS leakage reads 0.2125 mW against 0.2097 mW.
+- The recovery figures are estimates. The gating estimate assumes a bank can
+  be shut for a fifth of the cycles of its rarely changing flops, which the
+  RTL's enables have not yet been checked for.
