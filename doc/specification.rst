@@ -392,9 +392,49 @@ flip-flops that drive them, which covers the SRAM's 50 ps hold without hold
 buffers on its inputs. Each stream clock enters on the south edge with its
 stream's pins and feeds only its own partition. ``pclk`` enters on the north
 edge with APB. All clocks are asynchronous to each other. In ``shift`` every
-clock runs at 100 MHz, ``test_mode`` holds every gate open, and each scan chain
+clock runs at 100 MHz, ``test_mode`` holds every regional gate open and
+``scan_en`` every bank gate, and each scan chain
 stays within one clock domain. Flip-flops use a synchronous reset after the
 synchronizers, because ASAP7 has no scan flip-flop with an asynchronous reset.
+
+Bank gates
+~~~~~~~~~~
+
+Below the regional gates, register banks that load rarely take their clock
+through a gate of their own (``iocb_clock_gate``) in place of an enable
+multiplexer. A bank gate's enable is the bank's load condition, decoded from
+registers, and it opens the gate for the edge that loads the bank, so the
+bank's function is the multiplexer's.
+
+=============================  ======================  ======  ======================================
+bank                           clock                   gates   enable
+=============================  ======================  ======  ======================================
+stream FIFO entry              ``clk_strm``            8       a push at this entry
+line merge, open line address  partition's gated core  3       a new line opens on this plane
+and deadline
+line merge, one beat of an     partition's gated core  12      a beat of this plane and position
+open line (128 bits)
+line merge, write buffer       partition's gated core  1       a closed line takes the buffer
+line merge, row register       partition's gated core  1       a row write starts
+line queue slot descriptor     partition's gated core  32      the write buffer writes this slot
+SRAM read data register, per   store region            128     a read of this SRAM is pending, or
+16-bit slice                                                   its data waits for collection, or
+                                                               the core is in reset
+=============================  ======================  ======  ======================================
+
+A bank has no enable left besides its gate, so ``scan_en``, not
+``test_mode``, holds a bank gate open: in shift every bank loads on every
+edge, and in capture the gate follows its own enable, so that scan tests the
+enable. The read data registers beside the SRAMs are cut into 16-bit slices
+so that each gate drives its slice with no tree behind it. A gate of 256
+flops took three levels of tree and made the store region 140 ps later than
+the partitions' leaves. A bank's flops then come one gate delay after the
+leaves around them, and the scan stitch keeps each branch's flops together
+in a chain, since a shift hop between branches carries their skew into its hold
+check. No bank gate's enable has a timing exception. The clock report tells
+the regional gates (on the trunk) from the bank gates (behind a regional
+gate or on a stream clock), and only the regional gates count against the
+200 ps limit.
 
 Clock-domain crossings
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -531,6 +571,38 @@ core-side links), 4,327 for hold, 2,264 at the ports, and the 700 spare cells.
 
 .. include:: top_cells.rst
 
+Power and area
+--------------
+
+Power is sign-off's at the sustained workload (the bench's ``workload`` run
+with the home node answering with CompDBIDResp, seen by ``u_port0`` at the
+partition) at the typical corner. Release 1.2 gives the baseline
+(``runs/release_1_3.rst``): 9.254 mW for the partition, and 13.641 mW for the
+top's own cells, which is the top's power less its partitions and SRAMs, or
+the sum of its clock (3.163 mW), register (6.531 mW) and logic (3.947 mW)
+groups. Registers draw two thirds of the partition's power and half of the
+top's, nearly all of it at the clock pin of flops that seldom change, so the
+recovery comes from the bank gates (Clocks).
+
+From release 1.3 on the targets are:
+
+=================================  ==========================================
+figure                             target
+=================================  ==========================================
+partition power                    at most 8.328 mW (10% below 9.254)
+top's own power                    at most 12.277 mW (10% below 13.641),
+                                   taken from the registers: sequential at
+                                   most 5.167 mW, clock at most 3.163 mW and
+                                   logic at most 3.947 mW
+partition cell area, routed        at most 4,697 um2
+top cell area, routed              at most 6,013 um2
+SLVT share                         at most 28% of cells
+=================================  ==========================================
+
+They stand as goals in each level's sign-off configuration. Sign-off has no
+figure for the top's own power, so its target is set on the three groups
+that make it up. Registers and clock gates stay LVT.
+
 RTL freeze
 ----------
 
@@ -560,34 +632,35 @@ out at 5:1 with the same core area. The top's own area (the die less the
 partitions) holds its cells and SRAMs at well under 52%, because the SRAMs are
 not turned (see Floorplan), and that miss is listed.
 
-Revision B
-----------
+Revisions
+---------
 
-Revision B is release 1.2. It changes four things at the top level, all seen
-at the APB and CHI ports (the interface document marks each): ID reads
-0x10CB0101, a write with a partial strobe answers PSLVERR, a request resent
-after a retry goes at QoS 15, and STATUS[11] (RETRIED) records that a
-RetryAck arrived. The partition, the floorplan and every cell of release 1.1
-stay as they are. Revision B is made in the metal layers alone, on the spare
-cells, as it would be after a tape-out.
+Revision B is the design from release 1.2 on. It changes four things at the
+top level, all seen at the APB and CHI ports (the interface document marks
+each): ID reads 0x10CB0101, a write with a partial strobe answers PSLVERR, a
+request resent after a retry goes at QoS 15, and STATUS[11] (RETRIED) records
+that a RetryAck arrived. The partition is the same in both revisions.
+Release 1.2 made revision B in the metal layers alone, on the spare cells of
+release 1.1's layout. From release 1.3 on it is synthesized and laid out on
+every layer like any other change, and the metal-only patch stays with
+release 1.2's commit (README, Releases).
 
 Both revisions in one source
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The top has a parameter ``REVISION`` (the ID's low byte, 0 for A and 1 for
-B), whose default comes from the macro ``IOCB_REVISION``. Revision A's design
-file (``design.json``) leaves the macro undefined, and revision B's
-(``designs/iocb_revb.json``) defines it as 1, so that synthesis, the bench,
-coverage and mutants each see one revision. Every new register and term
-stands under a ``REVISION`` condition in ``iocb_apb_regs``, ``iocb_cfg_sync``
-and ``iocb_commit_sched``.
+B), whose default comes from the macro ``IOCB_REVISION``. The design file
+(``design.json``) defines the macro as 1, so that synthesis, the bench,
+coverage and mutants all see revision B. Every new register and term stands
+under a ``REVISION`` condition in ``iocb_apb_regs``, ``iocb_cfg_sync`` and
+``iocb_commit_sched``. The bench checks each revision: built without the
+macro it expects revision A, and ``make bench-cross-revision`` shows that
+each of revision B's checks fails on revision A's RTL.
 
-We chose a parameter over a second copy of the RTL because both revisions
-stay in use: one source keeps a later fix from reaching one revision and not
-the other, and the difference reads in one place. Under ``REVISION`` = 0 the
-elaborated design is the one of release 1.1, so revision A's synthesized
-netlist is the same file, byte for byte, and its layout and sign-off record
-rebuild unchanged.
+We chose a parameter over a second copy of the RTL because one source keeps a
+later fix from reaching one revision and not the other, and the difference
+reads in one place. Under ``REVISION`` = 0 the elaborated design is the one of
+release 1.1.
 
 RTL of revision B
 ~~~~~~~~~~~~~~~~~
@@ -608,51 +681,18 @@ RETRIED                     ``u_cfg_sync.g_retried.retried_q`` on the ungated
 
 RETRIED sits on the ungated core clock because a RetryAck can arrive while
 the scheduler's regional gate is closed (one that no entry expects, for
-example), like every response that the CHI link registers.
-
-The patch
-~~~~~~~~~
-
-The patch comes from the two revisions' synthesized netlists. Random states
-and then a proof (``scripts/revision_diff.py``, ``make revision-diff``) find
-the registers whose fan-in cones differ: PRDATA bits 0 and 11, PSLVERR and
-request flit bits 0 to 2, and the three RETRIED registers, which are new.
-Each change was then mapped by hand onto the spare groups nearest the
-registers, into the table ``flow/iocb_revb/patch.tsv``. A row gives a pin and
-the net that it joins, by reference to revision A's connections. Where a
-term that the patch needs already stands in revision A's logic (the read
-enable, the word decodes, the send and AllowRetry terms), the patch reads it
-there, so that the 20 spare cells used stay within 10 groups. The kit has no
-2:1 mux, and each OR of an old term with a new one is an AO22 with its first
-pair on the old term.
-
-The patch stage (``flow/iocb_revb/patch.tcl``) reads revision A's final DEF,
-makes the table's edits and stops if a used spare keeps an input on its tie
-or a net of the patch has wiring above M5. Every net outside the patch then
-becomes special wiring in a scratch session, so that the router can neither
-rip it up nor move it, and the patch's 50 nets are routed alone on M2 to M5.
-Their connections and wiring are taken back into revision A's DEF
-(``scripts/splice_def.py``), and every other line stays as it was.
-``flow/iocb_revb/final.tcl`` writes the final database, netlist, SPEF and GDS.
-
-Sign-off's frozen check holds revision B to revision A's final layout:
-ports, pins, pin order, outline, placement, base layers and clock tree, and
-V0, V5 to V9 and M6 to M9 shape by shape. The patch changes M1 to M5 and V1
-to V4 (the masks of its pin landings, wires and vias) and no other layer.
+example), like every response that the CHI link registers. Its register is in
+the core chains like any other, and its synchronizer is listed with the other
+crossings of the top's sign-off configuration.
 
 Spare flops
 ~~~~~~~~~~~
 
-The spare groups were built with DFFHQNx1_ASAP7_75t_L, but the spare flops
-of the top's layout are DFFHQNx1_ASAP7_75t_R. The clock tree stage's
-``repair_timing`` sizes every cell that it may touch before routing, for
-slack and area, and the spare flop is the one cell of a group that is left
-free (the tree builder stops on a flop that it may not touch). The top's
-list of cells kept out of repair does not bar the RVT and SLVT flops, as the
-partition's does, so the repair took the RVT flop, which has no path to
-time. It should not have. The plan keeps registers LVT, and an RVT flop has
-a slower clock-to-output, which a patched path on ``clk_core`` must absorb.
-In revision B the RVT flops meet their setup and hold with margin (RB-6), so
-the patch uses them as they are, since a change of threshold is a change of
-the base layers. A later release that rebuilds the base should add
-``DFFHQN*_ASAP7_75t_R`` and ``DFFHQN*_ASAP7_75t_SL`` to the top's list.
+The spare groups are built with DFFHQNx1_ASAP7_75t_L. In release 1.1 and 1.2
+the top's spare flops came out as DFFHQNx1_ASAP7_75t_R, because the clock tree
+stage's ``repair_timing`` sizes every cell that it may touch and the top's
+list of cells kept out of repair did not bar the RVT and SLVT flops, as the
+partition's does. The spare flop is the one cell of a group that is left free
+(the tree builder stops on a flop that it may not touch). From release 1.3 the
+top's list bars ``DFFHQN*`` and ``DFFASRHQN*`` in RVT and SLVT, and the spare
+flops stay LVT like every register.
