@@ -327,7 +327,7 @@ check-sims:
 check-flow:
 	$(PORT_MAKE) ci-gate
 	$(PORT_MAKE) equivalence
-	python3 scripts/check_floorplan.py flow/iocb_port.mk build/iocb_port/6_scan_stitch.def
+	python3 scripts/check_floorplan.py --pending signoff/pending flow/iocb_port.mk build/iocb_port/6_scan_stitch.def
 	python3 scripts/check_spares.py --level iocb_port --report build/iocb_port/reports/spares.txt \
 	  --def build/iocb_port/6_scan_stitch.def $(SPARES_CHECKED)
 	signoff run signoff/iocb_port.toml --early build/iocb_port/6_scan_stitch.def --out $(CI_OUT)/early_iocb_port

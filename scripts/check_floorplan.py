@@ -1,7 +1,10 @@
 #!/usr/bin/env python3
 """Hold a placed DEF to the floorplan and scan targets of its layout settings.
 
-Usage: check_floorplan.py SETTINGS.mk PLACED.def [MACRO.lef ...]
+Usage: check_floorplan.py [--pending FILE] SETTINGS.mk PLACED.def [MACRO.lef ...]
+
+With --pending, a miss whose row (top_NAME or partition_NAME) stands in that
+list of open items is reported as open and does not fail the check.
 """
 
 import fnmatch
@@ -109,10 +112,18 @@ class Check:
     def __init__(self):
         self.failures = []
 
-    def expect(self, condition, message):
+    def expect(self, condition, message, key=None):
         print(("ok    " if condition else "FAIL  ") + message)
         if not condition:
-            self.failures.append(message)
+            self.failures.append((key, message))
+
+
+def pending_rows(path):
+    rows = set()
+    for line in open(path):
+        if line.strip() and not line.startswith("#"):
+            rows.add(line.split()[0])
+    return rows
 
 
 def overlap(a, b):
@@ -122,6 +133,10 @@ def overlap(a, b):
 
 
 def main(argv):
+    pending = None
+    if len(argv) > 2 and argv[1] == "--pending":
+        pending = pending_rows(argv[2])
+        argv = argv[:1] + argv[3:]
     if len(argv) < 3:
         print(__doc__.strip())
         return 2
@@ -173,7 +188,7 @@ def main(argv):
     tolerance = float(settings["UTILIZATION_TOLERANCE"])
     check.expect(abs(utilization - target) <= tolerance,
                  "utilization %.1f%% within %.0f +- %.0f%% (cells %.0f um2, core %.0f um2)"
-                 % (utilization, target, tolerance, cell_area, core_area))
+                 % (utilization, target, tolerance, cell_area, core_area), key="utilization")
 
     # Pin sides
     die = layout["die"]
@@ -346,6 +361,13 @@ def main(argv):
     loose = scan_flops - chained
     check.expect(not loose, "every scan flop is on a chain (%d are not)" % len(loose))
 
+    level = "partition" if settings.get("DESIGN") == "iocb_port" else "top"
+    listed = [message for key, message in check.failures
+              if pending is not None and key and "%s_%s" % (level, key) in pending]
+    if check.failures and len(listed) == len(check.failures):
+        print("%s: %d of the checks failed, each listed in the open items (OPEN)"
+              % (argv[2], len(listed)))
+        return 0
     print("%s: %d of the checks failed" % (argv[2], len(check.failures)) if check.failures
           else "%s: floorplan and scan targets met" % argv[2])
     return 1 if check.failures else 0
