@@ -20,8 +20,9 @@ corner_libs = $(foreach vt,LVT RVT SLVT, \
   $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
   $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz)
 export LIB_FILES = $(call corner_libs,SS)
-# Registers stay LVT in repair too.
-export DONT_USE_CELLS = *x1p*_ASAP7_75t_* *xp*_ASAP7_75t_* DFFHQx4_* DFFLQ* DHL* DLL* SDFL* \
+# Registers and clock gates stay LVT in repair too, and the gates keep the
+# size that their wrapper gives them.
+export DONT_USE_CELLS = *x1p*_ASAP7_75t_* *xp*_ASAP7_75t_* DFFHQx4_* DFFLQ* DHL* DLL* SDFL* ICG* \
   DFFHQN*_ASAP7_75t_R DFFHQN*_ASAP7_75t_SL SDFH*_ASAP7_75t_R SDFH*_ASAP7_75t_SL \
   DFFASRHQN*_ASAP7_75t_R DFFASRHQN*_ASAP7_75t_SL
 

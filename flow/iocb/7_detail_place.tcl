@@ -108,6 +108,25 @@ proc branch_order {flops band_height} {
   return $ordered
 }
 
+# A chain starts on a flop whose clock comes straight from a regional gate or
+# a clock pin, not from a bank gate. The scan input's hold budget counts from
+# the mean clock arrival, and a bank's flops come a gate delay later.
+proc early_first {flops} {
+  set index 0
+  foreach inst $flops {
+    set driver [driver_of [[$inst findITerm CLK] getNet]]
+    if {$driver eq ""} break
+    set gate [$driver getInst]
+    set gate_clock [$gate findITerm CLK]
+    if {$gate_clock ne "NULL" && [driver_of [$gate_clock getNet]] eq ""} break
+    incr index
+  }
+  if {$index == [llength $flops]} {
+    return $flops
+  }
+  return [linsert [lreplace $flops $index $index] 0 [lindex $flops $index]]
+}
+
 # Chains
 # Each domain's snake is cut into equal pieces, one a chain. A chain must not
 # end on a synchronizer's first stage, whose output may feed nothing but the
@@ -130,6 +149,7 @@ dict for {clock numbers} $chains {
   foreach chain $numbers {
     set flops [lrange $ordered 0 [expr {$size - 1}]]
     set ordered [lrange $ordered $size end]
+    set flops [early_first $flops]
     for {set last [expr {[llength $flops] - 1}]} {$last > 0} {incr last -1} {
       if {![string match $scan_sync_first_stage [[lindex $flops $last] getName]]} break
     }
