@@ -302,8 +302,9 @@ specification now gives and the test or run that covers it.
      - high
      - The sticky flop is a spare of the CHI region, whose flops are on the
        ungated clk_core branch, like the response registers that feed it.
-     - ``make revb-clock-check`` (branch traced in the netlist, clock edges
-       asserted in gate-level simulation), bench run ``credits``
+     - in release 1.2, the gate-level check of RETRIED's clock branches; from
+       release 1.3 the RTL puts the flop on the ungated branch
+       (``iocb_cfg_sync``), and bench run ``credits``
      - run, passes
    * - RB-2
      - RETRIED is set in the core and read in pclk. A bit taken through
@@ -349,3 +350,64 @@ specification now gives and the test or run that covers it.
        routed on M2 to M5.
      - sign-off's slack check on revision B; the patch's endpoint table
      - run, passes
+
+Bank gates (release 1.3)
+------------------------
+
+Release 1.3 puts register banks behind clock gates of their own below the
+regional gates, which changes the clock plan. The cases below were worked
+through that change, each with its fix and the run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 27 22 8
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - RC-1
+     - In shift, a bank gate whose enable is the bank's load condition stays
+       closed, so the bank's flops never shift and every chain through them
+       breaks.
+     - high
+     - ``scan_en`` holds every bank gate open. In capture the gate follows
+       its enable, so scan still tests it.
+     - ``make scan-shift`` on the final netlists; sign-off's timing in
+       ``shift``
+     - run in release 1.3's working build
+   * - RC-2
+     - A gate of 256 flops takes a tree of its own, and the tree builder
+       balances the whole store region to those flops: the region came 140 ps
+       after the partitions' leaves, and the SRAM read data registers then
+       needed hold buffers by the thousand.
+     - high
+     - The read data registers are cut into 16-bit slices, one gate a slice,
+       each driving its slice with no tree (``bank_tree_least``).
+     - the top's clock tree stage (store region 383 ps against 492 ps) and
+       the flat clock report
+     - run, partly met (see RC-4)
+   * - RC-3
+     - A shift hop from a flop of one clock branch into a bank's flop carries
+       their skew into its hold check, at the fast corner in shift. On the
+       partition with bank gates 4,152 hold buffers stood on scan inputs.
+     - medium
+     - The stitch keeps each branch's flops together in a chain, and walks
+       the branches in snake order.
+     - ``scripts/hold_classes.py`` on the partition (6,159 hold buffers down
+       to 2,331) and on the top's tree stage (446)
+     - run, passes
+   * - RC-4
+     - At global routing the top's scheduler and store trees read up to
+       140 ps later than at placement, while the ungated top tree does not,
+       so the repair adds hold buffers on data paths from the ungated tree
+       into them (about 6,100 at global routing in the working build).
+     - high
+     - Open. The regions are balanced on the placement's clock wire
+       estimate only; they need balancing again on the routes, or a wire
+       estimate that matches the router's.
+     - ``scripts/hold_classes.py`` on the top's stage DEFs
+     - open
+

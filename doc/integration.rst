@@ -417,14 +417,6 @@ top SDC shift        ``build/iocb/views/sdc_*/iocb.shift.sdc``             check
                                                                            2,429 ports, 8 exceptions
 trunk latency table  ``doc/trunk_latency.rst``                             every gate meets 200 ps
                                                                            (59.2 to 188.1 ps)
-rev. B GDS           ``build/iocb_revb/12_final.gds``                      built, signed off, checked
-rev. B netlist       ``build/iocb_revb/12_final.v``                        built, signed off
-rev. B SPEF          ``build/iocb_revb/12_final.spef``                     built, serves every corner
-rev. B LEF           ``build/iocb_revb/views/iocb.lef``                    built, checked, equal to
-                                                                           revision A's
-rev. B Liberty       ``build/iocb_revb/views/iocb_{ss,tt,ff}.lib``         built, checked, estimate
-rev. B SDC views     ``build/iocb_revb/views/sdc_*/iocb.*.sdc``            checked at SS and FF:
-                                                                           2,429 ports, 8 exceptions
 ===================  ====================================================  ==================================
 
 Each GDS is written by the level's final stage with the standard cells'
@@ -711,23 +703,27 @@ STATUS[11] RETRIED              set by every RetryAck, cleared only by
                                 ``rst_core_n`` (reads 0)
 ==============================  ===============================================
 
-Every other port, budget and timing arc is meant to stay as in revision A.
-The Liberty views of revision B are built from its own layout, so their arcs
-from ``apb_paddr``, ``apb_pstrb`` and ``apb_pwrite``, and into the request
-flit's QoS bits, carry the patch's cells.
+Every other port, budget and timing arc stays as in revision A. From
+release 1.3 the top is revision B, synthesized and laid out on every layer,
+and its views above are revision B's.
 
-Masks
-~~~~~
+Release 1.3 for the SoC
+~~~~~~~~~~~~~~~~~~~~~~~
 
-The patch changes M1 to M5 and V1 to V4, and nothing else: devices, cells,
-thresholds, placement and fill are revision A's, and V0, V5 to V9 and M6 to
-M9 are held to revision A's shapes by sign-off's frozen check. It uses 20
-spare cells in 10 groups and reroutes 50 nets, 20 of them new. The spares
-used and left in each region come from ``make check-revb-spares``, and the
-table of the patch's cells, the nets that they join and the slack into each
-patched register is generated from the patch (``doc/revb_patch.rst``).
+Release 1.3 keeps the ports, pin order and abstracts of release 1.2: the
+partition's outline, pins and layers, and the top's die, pins and pin order,
+are unchanged. What changes for the SoC is the power budget, since register
+banks now take their clock through gates of their own (specification, Bank
+gates). The figures are the sustained workload's at the typical corner, and
+release 1.3's own come from its release run (README).
 
-.. include:: revb_patch.rst
+==================================  ==============  ==========================
+figure                              release 1.2     release 1.3 target
+==================================  ==============  ==========================
+partition, each of eight            9.254 mW        at most 8.328 mW
+top's own cells                     13.641 mW       at most 12.277 mW
+SRAMs (Liberty view)                17.194 mW       unchanged
+==================================  ==============  ==========================
 
 Known limitations
 -----------------

@@ -121,6 +121,12 @@ planned retry of one line of stream 5 sets RETRIED, so that no RetryAck
 after the APB reset can set it again. A RetryAck taken during that reset
 fails the run.
 
+Sign-off runs the bench at revision B, the design file's revision.
+``make bench-revision-a`` builds the same bench without ``IOCB_REVISION``, so
+that both the RTL and the bench's expectations are revision A's, and runs
+every entry of the design file's run list. Each must end in ``BENCH PASS``,
+and all twelve did in the CI rehearsal of release 1.3's working tree.
+
 ``make bench-cross-revision`` builds the bench as sign-off does
 (``verilator --binary --timing``) with ``IOCB_REVISION`` unset and
 ``IOCB_TB_REVISION=1``, so it runs revision B's checks against revision A's
@@ -445,88 +451,14 @@ that chain. Both levels pass on the current layout.
 Clocks of the RETRIED flops
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Revision B builds STATUS[11] RETRIED from spare cells of the released layout
-(``flow/iocb_revb/patch.tsv``). A sticky flop on ``clk_core``
-(``spare_chi_27_9_dffhqnx1``) is set by
-``u_commit.u_chi_link.response_opcode_q[3]``, which shows a RetryAck taken,
-and cleared by the core reset. Two stages on ``pclk``
-(``spare_regs_38_9_dffhqnx1``, then ``spare_regs_56_9_dffhqnx1``) carry the
-bit to the registers. The patch leaves each spare flop's clock pin on the
-leaf that release 1.1's clock tree gave it, so it is only correct when none
-of these leaves sits behind a regional gate. A sticky flop behind the
-scheduler gate, for example, would miss a RetryAck that arrives while the
-scheduler is idle.
-
-``make -f tools/sim.mk revb-clock-check`` checks this on the final top
-netlist (``build/iocb_revb/12_final.v``) with the partition's final netlist.
-``scripts/revb_clock_check.py`` first traces each flop's clock pin back
-through the clock buffers to a port. A branch fails when it passes through a
-clock gate, or when it ends anywhere but ``clk_core`` for the sticky flop and
-``pclk`` for the two stages. The branches are written out for the checker
-``tb/iocb_revb_clock_check.sv``, which runs as a second top beside
-``iocb_tb`` with the bench built for revision B (``IOCB_REVISION=1``). The
-checker watches the netlist by hierarchical names, which sign-off does not
-allow in the bench, so it is not listed in ``design.json``. It fails a run
-when:
-
-- the sticky flop's clock pin does not rise exactly once for each rising edge
-  of ``clk_core``, which covers every cycle in which
-  ``response_opcode_q[3]`` is set and every cycle of the synchronized core
-  reset,
-- the clock pin of either stage does not rise exactly once for each rising
-  edge of ``pclk``,
-- RETRIED is not stored within two core edges after ``response_opcode_q[3]``
-  is set, unless the core reset clears it first,
-- the second stage does not take the value of RETRIED within three ``pclk``
-  edges,
-- the run took no RetryAck, saw no core reset cycle, or never saw RETRIED
-  rise from 0 and reach the second stage.
-
-Edges are counted from each rising edge of the port clock and judged at its
-next falling edge, so the order of processes within one time step does not
-matter. A run passes when the simulator exits 0, the bench ends with
-``BENCH PASS`` and the checker prints ``REVB CLOCK CHECK PASS`` with its
-counts. The simulation has no delays (specify blocks off), so it shows which
-edges reach each flop, not the timing of the crossing.
-
-The trace finds the sticky flop on ``clk_core`` through nine buffers (the
-trunk's root buffer, the top tap, three delay buffers and four levels of the
-top tree, ending at ``clkbuf_leaf_21_clock_tap_top``), and both stages on
-``pclk`` through ``clkbuf_0_pclk`` and leaves 12 and 9. No branch has a clock
-gate. All three runs pass:
-
-===============  =========  ======  ======  ======  ======  =======  ========
-run              RetryAcks  set     reset   core    pclk    RETRIED  run time
-                 taken      cycles  cycles  edges   edges   rises
-===============  =========  ======  ======  ======  ======  =======  ========
-``fence_retry``  82         82      92      4,575   508     1        15 s
-``credits``      312        312     130     11,787  1,309   2        42 s
-``reset_alone``  230        230     206     12,070  1,341   3        31 s
-===============  =========  ======  ======  ======  ======  =======  ========
-
-Every core and ``pclk`` edge reached its flops, RETRIED was 1 within two
-core edges of every set cycle, and each rise reached the second stage. The
-checker also reports the state of the two top regional gates. The
-scheduler gate is closed in many idle cycles (1,448 in ``fence_retry``), but
-in only one set cycle over the three runs: the unexpected RetryAck of
-``credits``, which comes after a core reset with no write outstanding. It can
-also be closed on the first edge of a core reset pulse, because its enable
-register is only set by that edge.
-
-``make -f tools/sim.mk revb-clock-check-broken`` runs the same check on a
-copy of the netlist written by ``tests/cases/revb_clock_broken.py``, in which
-the sticky flop's clock pin is moved onto ``clknet_leaf_0__11373_``, a leaf
-behind ``u_gate_ctrl.u_gate_sched.u_icg``. The target passes only when the
-trace reports that gate and the ``credits`` run fails on a set cycle with the
-gate closed. On that copy the checker finds 8,166 of 11,787 core edges
-without a clock pulse. Among them is core edge 9,767, where
-``response_opcode_q[3]`` is set with the gate closed, so RETRIED is still 0
-two edges later. The bench fails on its own as well, with ``STATUS reads
-0000010b 48.8 ns after an unexpected RetryAck, RETRIED expected 1 in
-revision B``. The other rules were seen to fail once by hand: a run without
-RetryAcks (``port_rate``) fails on its counts, and a copy with the second
-stage's clock pin tied low fails the trace, every ``pclk`` edge and the
-second stage's follow check.
+Release 1.2 built RETRIED from spare flops whose clock pins stayed on the
+leaves that release 1.1's tree gave them, and a gate-level check traced and
+simulated their clock branches (release 1.2's commit holds it). From release
+1.3 RETRIED is synthesized like any register: the sticky flop is on the
+ungated ``clk_core`` branch by the RTL (``iocb_cfg_sync``), the bench's
+``fence_retry``, ``credits`` and ``reset_alone`` runs check it at the APB
+port, and its two-stage synchronizer into ``pclk`` is one of the top's listed
+crossings.
 
 Flat timing
 ~~~~~~~~~~~
