@@ -189,11 +189,12 @@ dict for {clock numbers} $chains {
 close $chain_list
 
 # Scan enable tree
-# Leaf buffers drive runs of neighbouring flops along the chains, and each
+# Leaf buffers drive runs of neighbouring flops in snake order, which the
+# chains no longer follow where they change clock branch, and each
 # level above drives runs of the buffers below, up to one buffer at the port.
 # The partitions' scan_en pins hang on the port's own net.
 set port_net [[$block findBTerm scan_en] getNet]
-set loads [lmap inst $chain_order { $inst findITerm SE }]
+set loads [lmap inst [snake $chain_order $band_height] { $inst findITerm SE }]
 set level 0
 while {1} {
   set count [llength $loads]
