@@ -45,8 +45,10 @@ port                   dir    width  description
 ``rst_core_n``         in     1      core reset
 ``rst_strm0..7_n``     in     1      stream resets, one per stream
 ``presetn``            in     1      APB reset
-``scan_en``            in     1      scan shift enable, 0 in function
-``test_mode``          in     1      holds every clock gate open, 0 in function
+``scan_en``            in     1      scan shift enable, also holds every bank
+                                     gate open, 0 in function
+``test_mode``          in     1      holds every regional gate open, 0 in
+                                     function
 ``scan_in``            in     40     scan chain inputs
 ``scan_out``           out    40     scan chain outputs
 =====================  =====  =====  ==========================================

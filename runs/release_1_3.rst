@@ -214,3 +214,92 @@ Unchecked and caveats
 - The recovery figures are estimates. The gating estimate assumes a bank can
   be shut for a fifth of the cycles of its rarely changing flops, which the
   RTL's enables have not yet been checked for.
+
+Hold buffers by class
+---------------------
+
+``scripts/hold_classes.py`` reads a level's stage DEFs, follows every hold
+buffer (``hold*``) through any chain of them to the pins that it delays, and
+classes it by the stage in which it first appears and by those pins: a
+register's scan input (a shift hop, repaired for hold at FF in ``shift``), a
+register's data input (a functional path at FF), a partition's input, an
+output port, or logic and buffers that it does not follow further. It stops
+with an error on a stage without hold buffers or a buffer that drives
+nothing (seen on release 1.2's placed DEF). Totals by kind:
+
+==========================  ==============  ==============  ==============  ==============
+kind                        partition 1.2   partition, 1.3  top 1.2         top, 1.3
+                                            working                         working
+==========================  ==============  ==============  ==============  ==============
+scan input (shift)          419             140             1,906           310
+data input (func)           1,713           1,929           1,074           5,123
+partition input                                             156             29
+output port                                                 2               194
+logic, not followed         25              27              1,189           462
+all                         2,157           2,096           4,327           6,118
+==========================  ==============  ==============  ==============  ==============
+
+Release 1.0 was rebuilt from 733a6a9 (both levels, the top at four threads
+as its flow set) up to global routing, where it holds 2,227 hold buffers,
+release 1.0's count, since 1.0's later stages added none. Classed by stage:
+
+===============  ===================  ==============  ==============
+stage            kind                 release 1.0     release 1.2
+===============  ===================  ==============  ==============
+tree             scan input (shift)   999             991
+tree             data, port, logic    116             99
+global routing   scan input (shift)   667             769
+global routing   data input (func)    378             1,003
+global routing   before an output     25              1,169
+                 port's buffer
+global routing   partition input      42              129
+later stages     every kind           0               165
+===============  ===================  ==============  ==============
+
+The tree stage gives the same count in both. What doubled is the repair at
+global routing, on functional paths: 1,144 of 1.2's "logic" class are hold
+buffers ahead of the port buffers of ``chi_txdatflit`` and
+``chi_txreqflit``, whose hold budget counts from the mean clock arrival of
+``clk_core``, and 625 more stand on data inputs of scheduler and line store
+registers. Both are paths from the ungated top tree (the CHI link, the
+scheduler's time registers) into later branches, or against the mean. On the
+global routes the gated regions' trees read later than at placement while
+the ungated tree does not, which is the class that the working build of
+release 1.3 shows at its largest (below), and release 1.2 had it at about
+1,800 buffers against about 400 in release 1.0. Why the regions read later
+on the routes was not found in this session.
+
+The scan class, 1,906 of 1.2's buffers, is the same in every release and
+comes from the stitch's order by location alone: a chain hopped between the
+ungated, store and scheduler trees and between leaves, and each hop's skew
+went into its shift hold check at FF. The stitch now keeps each clock
+branch's flops together (``flow/scan_stitch.tcl``,
+``flow/iocb/7_detail_place.tcl``): on the partition with bank gates the scan
+class fell from 4,152 to 140, and on the working top from 1,906 to 310.
+
+The working top still misses the target of 2,000, by a new class: 5,123
+buffers on functional data inputs, 4,826 of them added by the repair at
+global routing, into the line store (2,386), scheduler (1,975) and tracker
+(465). At placement the tree stage balanced the regions (store 383 ps,
+scheduler 346 ps, ungated top 322 ps, mean at SS), but on the global routes
+a scheduler register that the tree stage put at about 346 ps reads 479 ps at
+SS, while the ungated top tree does not move. Release 1.2's same register
+read 340 ps there. The paths from the ungated tree into these regions then
+need up to 140 ps of hold delay at FF (``u_commit.u_sched.now_q[12]`` at
+174.7 ps into ``slack_high_q[54]`` at 312.9 ps). We did not find in this
+session why the scheduler's tree reads so much slower on the routes in this
+build than in release 1.2's; the region trees' upper levels drive 54 to 74
+fF on BUFx12 there. The fix belongs at that cause: balance the regions
+again on the global routes, or estimate the clock wires as the router
+will route them. It is the next work, and it is listed (review RC-4).
+
+Working build, release 1.3
+--------------------------
+
+The working build (``build/`` of the working tree, commits 1bb1a91 to
+bb66d1d) holds the partition and the revision B top with the bank gates and
+the chains by branch. It is not a release run. Its top was built on the
+partition of 1bb1a91, before the partition's last two fixes (clock gates
+kept out of repair, chains starting on an early flop, and the scan enable
+tree by location), which were then built and signed off in a clone of
+bb66d1d.
