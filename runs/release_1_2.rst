@@ -23,7 +23,11 @@ The partition and both revisions signed off with the record compared::
 
 Revision B then signed off with its record compared, as above. The
 project's scripts on all three were still running when this record was
-landed. The clean checkout was cloned at
+first landed. They finished after it, and the target ended with exit 0, so
+every one of them passed: revision B's checks, both levels' view checks and
+their broken copies, the clock reports, flat timing, the scan shift of every
+chain (and the broken chain failing, as it must), the reset runs, the spare
+checks and the view arcs. The clean checkout was cloned at
 0005e38 and fast-forwarded to e5bc33f, which adds only the record (read by
 no build step), while revision A's top was being routed and before the
 first sign-off run. The release run's revision A and partition DEFs are the
