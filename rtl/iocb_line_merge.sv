@@ -82,9 +82,9 @@ module iocb_line_merge (
   logic [9:0]   line_timer_q    [3];
   // Each line's and each beat's bank is loaded on a gated clock of its own.
   /* verilator lint_off MULTIDRIVEN */
-  logic [33:0]  line_addr_q     [3];
-  logic [13:0]  line_deadline_q [3];
-  logic [511:0] line_data_q     [3];
+  logic [2:0][33:0]  line_addr_q;
+  logic [2:0][13:0]  line_deadline_q;
+  logic [2:0][511:0] line_data_q;
   /* verilator lint_on MULTIDRIVEN */
   logic         fence_pending_q;
 

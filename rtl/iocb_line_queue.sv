@@ -91,9 +91,9 @@ module iocb_line_queue #(
   // Slots
   // Each slot is loaded on a gated clock of its own.
   /* verilator lint_off MULTIDRIVEN */
-  logic [33:0]      slot_addr_q     [LINES];
-  logic [3:0]       slot_mask_q     [LINES];
-  logic [13:0]      slot_deadline_q [LINES];
+  logic [LINES-1:0][33:0] slot_addr_q;
+  logic [LINES-1:0][3:0]  slot_mask_q;
+  logic [LINES-1:0][13:0] slot_deadline_q;
   /* verilator lint_on MULTIDRIVEN */
   logic [LINES-1:0] complete_q;
 

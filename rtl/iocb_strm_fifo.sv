@@ -27,7 +27,7 @@ module iocb_strm_fifo #(
 
   // Each entry is loaded on a gated clock of its own.
   /* verilator lint_off MULTIDRIVEN */
-  logic [WIDTH-1:0] entry_q [8];
+  logic [7:0][WIDTH-1:0] entry_q;
   /* verilator lint_on MULTIDRIVEN */
   logic [3:0]       write_binary_q;
   logic [3:0]       write_gray_q;
