@@ -28,6 +28,8 @@ top, first with spares     final      +159.4  0     +8.8     n/a       0    5,99
 release 1.1                signed     +155.8  0     +6.5     n/a       0    6,013      ``release_1_1.rst``
 rev. B, patch scratch      route      +49.0   0     +32.1    0         0    6,013      ``release_1_2.rst``
 rev. B, first record run   final      +92.3   0     +6.5     n/a       0    6,013      ``release_1_2.rst``
+port, bank gates (1.3)     signed     +17.5   0     +2.4     0         0    3,917      ``release_1_3.rst``
+top, bank gates (1.3)      final      n/a     0     met      n/a       n/a  n/a        ``release_1_3.rst``
 =========================  =========  ======  ====  =======  ========  ===  =========  ==============================
 
 From the partition's corner clock pin on, overflow is the global router's

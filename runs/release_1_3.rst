@@ -303,3 +303,86 @@ partition of 1bb1a91, before the partition's last two fixes (clock gates
 kept out of repair, chains starting on an early flop, and the scan enable
 tree by location), which were then built and signed off in a clone of
 bb66d1d.
+
+Partition
+~~~~~~~~~
+
+The partition was signed off in a clean clone of bb66d1d (``build/``
+elsewhere, not a release run, and without ``--record``)::
+
+  SIGNOFF FAIL iocb_port (not signed off): 26 passed; failed: rtl, record; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+The record check compares with release 1.2's record, which the recovery was
+meant to leave: power 3.254 mW against 9.254, cell area 3,916.9 um2 against
+4,696.3, 15,063 synthesized cells against 22,086. A release commit renews the
+record. The rtl check could not run, because sign-off's RTL reader kept the
+banks' arrays, now written on several gated clocks, as a memory it cannot
+map (``$mem_v2``). The arrays are packed from a9bc1d6, and that partition's
+run is recorded below if it finished in this session.
+
+==================================  ==============  ==============
+figure (partition sign-off)         release 1.2     1.3 working
+==================================  ==============  ==============
+power (mW)                          9.254           3.254
+clock / registers / logic (mW)      2.179 / 6.261   0.840 / 1.891
+                                    / 0.814         / 0.523
+leakage at TT (mW)                  0.021           0.029
+cell area (um2)                     4,696.3         3,916.9
+placed cells                        26,796          19,194
+synthesized cells                   22,086          15,063
+setup / hold (ps)                   +7.8 / +9.5     +17.5 / +2.4
+hold buffers                        2,157           2,096
+clock gates                         1               58
+clk_core skew in the partition      37.7            47.4
+at the tree stage (ps)
+static drop (%)                     0.11            0.07
+mutants / lines / branches          96.7 / 99.5 /   96.7 / 99.5 /
+                                    99.5%           99.4%
+==================================  ==============  ==============
+
+The power goal (8.328 mW) and the area goal (4,697 um2) pass in sign-off's
+goals check. On the way, the first run of the bank gates missed hold by
+9.5 ps from ``scan_in[2]`` into a chain's first flop, a bank's flop one gate
+delay late against the budget's mean clock arrival, and repair had taken
+the bank gates to other sizes and to SLVT (ICGx5 SLVT among them). The stitch
+now starts each chain on an early flop and the partition bars ICG* from
+repair. The second run then read 321.5 ps of slew on three scan enable pins
+(limit 320), on a leaf whose 24 flops spanned a change of branch in the chain
+order, and the scan enable tree is now built by location.
+
+Top
+~~~
+
+The top was routed in the working build on the partition of 1bb1a91 (the
+partition's last three fixes came after it), and sign-off ran its power,
+slack, clocks and electrical groups alone (``--only``). Its own power:
+
+==================================  ==============  ==============  ==============
+group (the top's own cells)         release 1.2     1.3 working     goal
+==================================  ==============  ==============  ==============
+registers (sequential)              6.531           5.089           5.167
+clock network and gates             3.163           2.981           3.163
+logic and repair buffers            3.947           5.095           3.947
+all                                 13.641          13.164          12.277
+==================================  ==============  ==============  ==============
+
+The groups are summed from sign-off's instance table of that run. Slack
+passed in both modes at every corner (42 of 42 items), and the electrical
+check failed on three slew pins over 320 ps at SS: a repair buffer's input
+(341.7 ps) and two scan enable pins of the line store (323.9 ps), on the
+scan enable tree that followed the chain order. The logic group grew by the
+1,791 extra hold buffers and the repair buffers around them, so the top's
+power target waits on the hold class above. This is the first of the three
+attempts that the specification allows before the target is listed.
+
+What was not run
+~~~~~~~~~~~~~~~~
+
+- No release run of 1.3, no ``--record`` run, and no whole sign-off run of
+  the top. The top's bench, equivalence, crossings, DRC, LVS, drop and the
+  rest of its checks did not run on the 1.3 layout.
+- Our own scripts on the 1.3 layouts: the view checks, the clock report
+  (gate latency, flat insertion and skew, gate coverage, stream clocks,
+  SLVT), flat timing, scan shift, the spare checks, top cells and view arcs.
+- The hand-off views of 1.3 were built by the flow but not checked.
+- The top was not rebuilt on the last partition.
