@@ -317,8 +317,13 @@ meant to leave: power 3.254 mW against 9.254, cell area 3,916.9 um2 against
 4,696.3, 15,063 synthesized cells against 22,086. A release commit renews the
 record. The rtl check could not run, because sign-off's RTL reader kept the
 banks' arrays, now written on several gated clocks, as a memory it cannot
-map (``$mem_v2``). The arrays are packed from a9bc1d6, and that partition's
-run is recorded below if it finished in this session.
+map (``$mem_v2``). The arrays are packed from a9bc1d6. In that partition's
+run, which had not ended at landing, the rtl check passed (5 of 5 items), as
+did equivalence, the bench, coverage, mutants, clocks and electrical, but
+hold missed by 11.7 ps at FF from ``scan_in[2]`` into
+``u_merge.row_valid_q`` (3 endpoints), a path that bb66d1d's run met. The
+flow had put 11 hold buffers there for its own 10 ps margin, and why sign-off
+reads it 22 ps worse was not found. It is listed.
 
 ==================================  ==============  ==============
 figure (partition sign-off)         release 1.2     1.3 working
@@ -379,7 +384,9 @@ What was not run
 ~~~~~~~~~~~~~~~~
 
 - No release run of 1.3, no ``--record`` run, and no whole sign-off run of
-  the top. The top's bench, equivalence, crossings, DRC, LVS, drop and the
+  the top. CI ran twice from clean clones (58f57ef in 14 min 35 s, a9bc1d6
+  in 19 min 37 s), both with other runs beside them, so not on an idle
+  machine. The top's bench, equivalence, crossings, DRC, LVS, drop and the
   rest of its checks did not run on the 1.3 layout.
 - Our own scripts on the 1.3 layouts: the view checks, the clock report
   (gate latency, flat insertion and skew, gate coverage, stream clocks,
