@@ -78,10 +78,15 @@ set_output_delay {*}$core_clock -max 878 $core_outputs
 set_output_delay {*}$core_clock -min 0 $core_outputs
 
 # Scan ports
-# The chains are idle in this mode, so their ports take half the period.
+# The chains are idle in this mode. A scan input's hold counts from the pin
+# (above), so its first flop needs about 190 ps of hold delay at FF, which
+# is some 480 ps at SS: with half the period outside, hold repair at 1.3's
+# first flops ran into the setup check of the same path. Scan inputs
+# therefore take 40% of the period outside, as the shift mode gives the
+# top's scan wiring; scan outputs keep half.
 set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2]}]
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2]}]
-set_input_delay {*}$core_clock -max 555 $core_scan_inputs
+set_input_delay {*}$core_clock -max 444 $core_scan_inputs
 set_input_delay {*}$core_clock -min $core_pin_hold $core_scan_inputs
 set_output_delay {*}$core_clock -max 555 $core_scan_outputs
 set_output_delay {*}$core_clock -min 0 $core_scan_outputs

@@ -63,7 +63,7 @@ load_ff = 5.0
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
-input_ns = [0.0, 0.555]
+input_ns = [0.0, 0.444]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
