@@ -364,6 +364,22 @@ earlier of the two by 60 ps. Delay buffers ahead of each pair's buffer are set
 from the placed estimates, and the routed ECO then chooses each one's
 threshold (SLVT, LVT or RVT, one footprint) from the routed arrivals.
 
+The read data registers beside each SRAM take the SRAM's own branch. Their
+slice gates hang on the SRAM line at the pair's buffer, behind one buffer for
+the row (``clock_store_row0`` to ``7``), ahead of the SRAMs' delay, and the
+row waits there for the partitions' leaves like a top region. The SRAM's
+typical view gives its read data 196 ps after the clock at every corner, so a
+register can come at most about 185 ps after its SRAM at SS before it needs
+hold delay. On the line store's tree the registers came up to 260 ps after
+their SRAM. On their own branch they stay within about 150 ps of it.
+
+The balance is made again on the global routes. The trunk and the gated
+regions' upper tree levels run longer on the routes than the placement
+estimates them (a scheduler net of 140 um took 422 um of route), while the
+ungated tree under its tap hardly moves, so the ungated tree and the
+scheduler get delay buffers again where they came early against the
+partitions' leaves on the routes. The rows stay tied to their SRAMs.
+
 ================  ===================================  ======================
 gate              enable (registered, reset to 1)      behind it
 ================  ===================================  ======================
@@ -425,11 +441,12 @@ SRAM read data register, per   store region            128     a read of this SR
 A bank has no enable left besides its gate, so ``scan_en``, not
 ``test_mode``, holds a bank gate open: in shift every bank loads on every
 edge, and in capture the gate follows its own enable, so that scan tests the
-enable. The read data registers beside the SRAMs are cut into 16-bit slices
-so that each gate drives its slice with no tree behind it. A gate of 256
-flops took three levels of tree and made the store region 140 ps later than
-the partitions' leaves. A bank's flops then come one gate delay after the
-leaves around them, and the scan stitch keeps each branch's flops together
+enable. The read data registers beside the SRAMs are cut into 16-bit slices,
+each with a small tree behind its gate, on the SRAM's own clock branch (Clock
+tree). A gate of 256 flops on the store region's tree took three levels of
+tree and made the region 140 ps later than the partitions' leaves, and a
+slice gate driving its 16 flops straight reached 164 ps of clock slew at TT
+over 100 to 150 um of wire. The scan stitch keeps each branch's flops together
 in a chain, since a shift hop between branches carries their skew into its hold
 check. No bank gate's enable has a timing exception. The clock report tells
 the regional gates (on the trunk) from the bank gates (behind a regional

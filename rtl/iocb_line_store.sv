@@ -78,9 +78,9 @@ module iocb_line_store (
   // gate opens for read_pending_q and collect_q alone. The gate also opens in
   // reset, which clears whatever the register powered up with. As the gate is
   // the register's only hold, scan_en rather than test_mode holds it open.
-  // Each register is cut into 16-bit slices, one gate a slice, so that a gate
-  // drives its flops with no tree behind it and the gated flops come no later
-  // than the other leaves of the store's tree.
+  // Each register is cut into 16-bit slices, one gate a slice, and the layout
+  // clocks a row's gates from its SRAM's own clock branch, so that the
+  // registers follow the SRAM that they read.
   for (genvar s = 0; s < 8; s++) begin : g_row
     logic row_open;
 

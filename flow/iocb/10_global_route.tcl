@@ -25,10 +25,73 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $route_layer_adjustment
 global_route -congestion_report_file $reports/congestion_route.rpt -verbose -allow_congestion
 
+# Balance on the routes
+# The tree stage balanced the regions on estimated clock wires. On the
+# global routes the trunk and the gated regions' upper levels run longer
+# than estimated (a scheduler net of 140 um took 422 um of route), while the
+# ungated tree, short and under its tap, hardly moves. In the 1.3 working
+# build the partitions' leaves went from 334 to 372 ps at SS, but the
+# ungated tree only from 322 to 331 ps, and the repair put 4,826 hold
+# buffers on paths out of it. So the ungated tree and the scheduler wait
+# again where they waited at the tree stage, when they come early against
+# the partitions' leaves. The read data registers stay tied to their SRAMs,
+# whose read data they take.
+estimate_parasitics -global_routing
+set ports {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $partition_cell} {
+    lappend ports [$inst findITerm clk_core]
+  }
+}
+set target [expr {[mean_arrival $ports] + $partition_clock_latency}]
+
+set regions [dict create top [list [$block findNet clock_tap_top] {-net clock_tap_top}]]
+set sched_net [[[$block findInst $scheduler_gate] findITerm GCLK] getNet]
+set tree_roots {}
+foreach iterm [$sched_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend tree_roots [sta::db_to_sta_pin $iterm]
+  }
+}
+dict set regions sched [list $sched_net [list -load_pins $tree_roots]]
+
+global_route -start_incremental
+set untouched {}
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch] && [string match clock_* [$inst getName]]} {
+    $inst setDoNotTouch 0
+    lappend untouched $inst
+  }
+}
+dict for {region entry} $regions {
+  lassign $entry net insertion
+  set pins [registers_below $net]
+  set before [mean_arrival $pins]
+  set count 0
+  while {$target - [mean_arrival $pins] >= 0.75 * $delay_step} {
+    insert_buffer -buffer_cell $delay_buffer {*}$insertion \
+      -buffer_name clock_delay_${region}_route_buffer -net_name clock_delay_${region}_route
+    estimate_parasitics -global_routing
+    incr count
+  }
+  puts [format "clock balance on the routes: %s, %d delay buffers, mean %.1f to %.1f ps for %.1f ps" \
+    $region $count $before [mean_arrival $pins] $target]
+}
+detailed_placement
+foreach inst $untouched {
+  $inst setDoNotTouch 1
+}
+foreach inst [$block getInsts] {
+  if {[string match clock_delay_*_route_buffer* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+global_route -end_incremental
+estimate_parasitics -global_routing
+
 # Repair on the routes
 # No repair_design here: on the routes it took some 9,000 band nets for too
 # long and put 45,000 buffers on them.
-estimate_parasitics -global_routing
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

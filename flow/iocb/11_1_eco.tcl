@@ -106,47 +106,51 @@ proc route_changes {before label} {
 # driver's kind is stronger, a buffer after it. The test enables are constant
 # under case analysis, which hides their slew from the timer, while sign-off
 # checks it.
-for {set round 1} {$round <= $eco_rounds} {incr round} {
-  extract_parasitics -for_timing
-  set_max_transition [expr {(1.0 - $eco_slew_margin / 100.0) * $eco_slew_limit}] [current_design]
-  unset_case_analysis [get_ports {scan_en test_mode}]
-  with_output_to_variable violators {
-    report_check_types -max_slew -violators
-  }
-  set_case_analysis 0 [get_ports {scan_en test_mode}]
-
-  set nets [dict create]
-  foreach line [split $violators \n] {
-    if {![regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+\s+\(VIOLATED\)} $line -> name]} continue
-    set pin [get_pins -quiet $name]
-    if {$pin eq ""} continue
-    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
-    if {[$net getSigType] ne "SIGNAL"} continue
-    dict set nets [$net getName] $net
-  }
-  puts "eco slew round $round: [dict size $nets] nets with a pin over [expr {100 - $eco_slew_margin}]% of the limit"
-  if {[dict size $nets] == 0} break
-
-  set before [hold_cells]
-  set resized 0
-  set buffered 0
-  dict for {name net} $nets {
-    set driver [driver_of $net]
-    if {$driver eq ""} continue
-    set inst [$driver getInst]
-    if {[$inst isDoNotTouch]} continue
-    set master [stronger [$inst getMaster]]
-    if {$master ne ""} {
-      replace_cell [sta::db_inst_to_sta $inst] [$master getName]
-      incr resized
-    } else {
-      insert_buffer -buffer_cell $eco_buffer -net $name -buffer_name eco_slew_buffer -net_name eco_slew
-      incr buffered
+proc repair_slew {label} {
+  global eco_rounds eco_slew_margin eco_slew_limit eco_buffer
+  for {set round 1} {$round <= $eco_rounds} {incr round} {
+    extract_parasitics -for_timing
+    set_max_transition [expr {(1.0 - $eco_slew_margin / 100.0) * $eco_slew_limit}] [current_design]
+    unset_case_analysis [get_ports {scan_en test_mode}]
+    with_output_to_variable violators {
+      report_check_types -max_slew -violators
     }
+    set_case_analysis 0 [get_ports {scan_en test_mode}]
+
+    set nets [dict create]
+    foreach line [split $violators \n] {
+      if {![regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+\s+\(VIOLATED\)} $line -> name]} continue
+      set pin [get_pins -quiet $name]
+      if {$pin eq ""} continue
+      set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+      if {[$net getSigType] ne "SIGNAL"} continue
+      dict set nets [$net getName] $net
+    }
+    puts "$label round $round: [dict size $nets] nets with a pin over [expr {100 - $eco_slew_margin}]% of the limit"
+    if {[dict size $nets] == 0} break
+
+    set before [hold_cells]
+    set resized 0
+    set buffered 0
+    dict for {name net} $nets {
+      set driver [driver_of $net]
+      if {$driver eq ""} continue
+      set inst [$driver getInst]
+      if {[$inst isDoNotTouch]} continue
+      set master [stronger [$inst getMaster]]
+      if {$master ne ""} {
+        replace_cell [sta::db_inst_to_sta $inst] [$master getName]
+        incr resized
+      } else {
+        insert_buffer -buffer_cell $eco_buffer -net $name -buffer_name eco_slew_buffer -net_name eco_slew
+        incr buffered
+      }
+    }
+    puts "$label round $round: $resized drivers made stronger, $buffered buffers put after drivers"
+    route_changes $before "$label round $round"
   }
-  puts "eco slew round $round: $resized drivers made stronger, $buffered buffers put after drivers"
-  route_changes $before "slew round $round"
 }
+repair_slew "eco slew"
 
 # Clock slew
 # Sign-off holds every register clock pin to 60 ps of slew. The tree builder
@@ -193,38 +197,6 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
 # footprint and other thresholds need no new placement or routing.
 extract_parasitics -for_timing
 
-proc late_arrival {iterm} {
-  get_property [sta::db_to_sta_pin $iterm] arrival_max_rise
-}
-
-proc mean_arrival {iterms} {
-  set sum 0.0
-  foreach iterm $iterms {
-    set sum [expr {$sum + [late_arrival $iterm]}]
-  }
-  expr {$sum / [llength $iterms]}
-}
-
-# Register clock pins below a net, through the tree's buffers
-proc registers_below {net} {
-  set pins {}
-  set nets [list $net]
-  while {[llength $nets] > 0} {
-    set nets [lassign $nets net]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[regexp {^(DFF|SDF)} $master] && [[$iterm getMTerm] getName] eq "CLK"} {
-        lappend pins $iterm
-      } elseif {[regexp {^(BUF|INV)} $master]} {
-        lappend nets [[$inst findITerm Y] getNet]
-      }
-    }
-  }
-  return $pins
-}
-
 # The clock cells are dont_touch from the tree stage on.
 proc swap_threshold {inst master} {
   $inst setDoNotTouch 0
@@ -232,7 +204,7 @@ proc swap_threshold {inst master} {
   $inst setDoNotTouch 1
 }
 
-set store_mean [mean_arrival [registers_below [[[$block findInst $line_store_gate] findITerm GCLK] getNet]]]
+set store_mean [mean_arrival [registers_below [[[$block findInst $line_store_gate] findITerm GCLK] getNet] clock_sram_*]]
 set flavors {}
 foreach vt {SL L R} {
   lappend flavors [regsub {_ASAP7_75t_\w+$} $delay_buffer _ASAP7_75t_$vt]
@@ -242,9 +214,8 @@ foreach inst [$block getInsts] {
   set pins {}
   set partition_pins {}
   foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
-    if {[$iterm getInst] eq $inst} continue
+    if {![regexp {u_ram(\d+)} [[$iterm getInst] getName] -> stream]} continue
     lappend pins $iterm
-    regexp {u_ram(\d+)} [[$iterm getInst] getName] -> stream
     lappend partition_pins [[$block findInst u_port$stream] findITerm clk_core]
   }
   set target [expr {min($store_mean, [mean_arrival $partition_pins] + $partition_clock_latency) - $sram_clock_lead}]
@@ -300,6 +271,12 @@ if {[sta::worst_slack -min] < 0} {
   repair_timing -hold -hold_margin 0
   route_changes $before hold
 }
+
+# Slew once more
+# The clock slew and hold rounds route nets again, and in the 1.3 working
+# build one of them left a pin at 357 ps that no later round looked at.
+repair_slew "eco final slew"
+set_max_transition $eco_slew_limit [current_design]
 
 check_wiring
 drt::check_drc -output_file $reports/eco_check_drc.rpt

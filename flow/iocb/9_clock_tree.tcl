@@ -29,18 +29,6 @@ proc clock_buffer {name master x y input} {
   return $net
 }
 
-proc late_arrival {iterm} {
-  get_property [sta::db_to_sta_pin $iterm] arrival_max_rise
-}
-
-proc mean_arrival {iterms} {
-  set sum 0.0
-  foreach iterm $iterms {
-    set sum [expr {$sum + [late_arrival $iterm]}]
-  }
-  expr {$sum / [llength $iterms]}
-}
-
 # Macros and gates
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
@@ -102,6 +90,33 @@ foreach sram $srams {
   $pin disconnect
   lappend sram_pins $pin
 }
+
+# Read data registers
+# The registers beside each SRAM take its read data one cycle after the
+# SRAM's clock. On the line store's tree their slice gates were leaves, and
+# the slices' own trees put the registers some 130 ps after the tree's other
+# leaves and up to 260 ps after their SRAM at SS, where the SRAM's typical
+# view gives only 196 ps of clock-to-output, so about 2,000 of them needed
+# hold buffers. The slice gates of each SRAM hang on that SRAM's own branch
+# instead, behind one buffer for the row that the SRAM's line drives ahead
+# of the SRAMs' own delay, and wait there for the other regions.
+set slice_gates [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^u_line_store\.g_row\\?\[(\d+)\\?\]\.g_slice\\?\[\d+\\?\]\.u_gate\.u_icg$} [$inst getName] -> row]} {
+    [$inst findITerm CLK] disconnect
+    dict lappend slice_gates $row $inst
+  }
+}
+set row_registers {}
+set known_banks $bank_nets
+foreach gate [concat {*}[dict values $slice_gates]] {
+  lappend row_registers {*}[region_leaves [[$gate findITerm GCLK] getNet]]
+}
+set bank_nets $known_banks
+dict set leaves store [lmap pin [dict get $leaves store] {
+  expr {$pin in $row_registers ? [continue] : $pin}
+}]
+puts "clock tree: [llength $row_registers] read data registers on the SRAM branches"
 
 # Trunk
 # The clk_core pin drives three buffers right under it: one for each half of
@@ -266,6 +281,35 @@ foreach side {west east} offset {-1.0 1.0} {
     }
   }
 }
+set row_buffers [dict create]
+foreach pin $sram_pins {
+  regexp {u_ram(\d+)} [[$pin getInst] getName] -> row
+  foreach iterm [[$pin getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set pair_buffer [$iterm getInst]
+    }
+  }
+  set line_net [[$pair_buffer findITerm A] getNet]
+  set loads {}
+  set sum_x 0
+  set sum_y 0
+  foreach gate [dict get $slice_gates $row] {
+    [$gate findITerm CLK] connect $line_net
+    lappend loads [sta::db_to_sta_pin [$gate findITerm CLK]]
+    lassign [$gate getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set count [llength $loads]
+  insert_buffer -buffer_cell $row_clock_buffer -load_pins $loads \
+    -location [list [ord::dbu_to_microns [expr {$sum_x / $count}]] [ord::dbu_to_microns [expr {$sum_y / $count}]]] \
+    -buffer_name clock_store_row${row}_buffer -net_name clock_store_row$row
+  foreach iterm [[[[lindex [dict get $slice_gates $row] 0] findITerm CLK] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      dict set row_buffers $row [$iterm getInst]
+    }
+  }
+}
 foreach net $sram_lines {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
@@ -303,6 +347,12 @@ dict for {region gate} $gates {
   }
   balance $region [dict get $leaves $region] $target [list -load_pins $tree_roots]
 }
+dict for {row buffer} $row_buffers {
+  lassign [center [$buffer getBBox]] x y
+  balance store_row$row [registers_below [[$buffer findITerm Y] getNet]] $target \
+    [list -load_pins [list [sta::db_to_sta_pin [$buffer findITerm A]]] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]]
+}
 
 # SRAM lead
 # An SRAM's inputs come from the line store registers and from its stream's
@@ -315,9 +365,8 @@ foreach inst [$block getInsts] {
   set pins {}
   set streams_of_pair {}
   foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
-    if {[$iterm getInst] eq $inst} continue
+    if {![regexp {u_ram(\d+)} [[$iterm getInst] getName] -> stream]} continue
     lappend pins $iterm
-    regexp {u_ram(\d+)} [[$iterm getInst] getName] -> stream
     lappend streams_of_pair $stream
   }
   set partition_mean [expr {[mean_arrival [lmap stream $streams_of_pair { $partitions($stream) findITerm clk_core }]] \

@@ -132,3 +132,41 @@ proc report_stage {name} {
   puts $report $text
   close $report
 }
+
+# Clock arrivals
+proc late_arrival {iterm} {
+  get_property [sta::db_to_sta_pin $iterm] arrival_max_rise
+}
+
+proc mean_arrival {iterms} {
+  set sum 0.0
+  foreach iterm $iterms {
+    set sum [expr {$sum + [late_arrival $iterm]}]
+  }
+  expr {$sum / [llength $iterms]}
+}
+
+# Register clock pins below a net, through the tree's buffers and the bank
+# gates behind a regional gate, less the branches of the cells that match
+# skip
+proc registers_below {net {skip ""}} {
+  set pins {}
+  set nets [list $net]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {$skip ne "" && [string match $skip [$inst getName]]} continue
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(DFF|SDF)} $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend pins $iterm
+      } elseif {[regexp {^(BUF|INV)} $master]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      } elseif {[regexp {^ICG} $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend nets [[$inst findITerm GCLK] getNet]
+      }
+    }
+  }
+  return $pins
+}

@@ -128,8 +128,12 @@ set partition_clock_latency 187
 set delay_buffer BUFx4_ASAP7_75t_L
 set delay_step 20.0
 set sram_clock_lead 60
-# A bank gate drives up to this many pins with no tree behind it.
-set bank_tree_least 24
+# A bank gate drives up to this many pins with no tree behind it. The line
+# store's 16-bit slices spread over about 45 by 30 um and 100 to 150 um of
+# wire, which one ICGx2 drove at up to 164 ps of slew at TT (sign-off's
+# limit is 60 ps), so every slice gets a tree of its own.
+set bank_tree_least 8
+set row_clock_buffer BUFx12_ASAP7_75t_L
 set hold_margin 10
 # The constraints' hold uncertainty, and what the routed ECO adds to it at
 # the partitions' clock pins for sign-off's own extraction of the trunk
