@@ -295,11 +295,13 @@ drives the line on to the outer pair's channel, where ``clock_tap_port01`` (or
 of its north edge next to the pair's channel, and inside the partition the pin
 drives the regional gate and the ungated branch with no buffer ahead of them.
 
-The inner pairs' gates are clocked about 75 ps before the outer pairs'. We do
-not lengthen their branches to match, because that only moves the outer gates
-no earlier and the inner ones later. The difference is spent from the skew
-budget of the registers, and each top region is balanced below its gate to the
-mean of the partitions' leaves.
+The trunk reaches the inner pairs' taps about 75 ps before the outer pairs'.
+With the bank gates the partition's own leaves spread over about 33 ps, and
+the two together came to 122 ps against the 100 ps skew limit, so each inner
+pair's tap waits for the outer pairs' behind delay buffers. The gates stay
+within 200 ps of the root, since the outer pairs' gates are the latest.
+Each top region is then balanced below its gate to the partitions' pins
+plus 187 ps at SS, release 1.2's mean latency inside the partition.
 
 The trunk keeps the least width of M6 and M7 (0.032 um), since the kit's
 extraction rules have no other width, with four times the least spacing

@@ -126,7 +126,7 @@ proc repair_slew {label} {
       if {[$net getSigType] ne "SIGNAL"} continue
       dict set nets [$net getName] $net
     }
-    puts "$label round $round: [dict size $nets] nets with a pin over [expr {100 - $eco_slew_margin}]% of the limit"
+    puts "eco $label round $round: [dict size $nets] nets with a pin over [expr {100 - $eco_slew_margin}]% of the limit"
     if {[dict size $nets] == 0} break
 
     set before [hold_cells]
@@ -146,11 +146,11 @@ proc repair_slew {label} {
         incr buffered
       }
     }
-    puts "$label round $round: $resized drivers made stronger, $buffered buffers put after drivers"
+    puts "eco $label round $round: $resized drivers made stronger, $buffered buffers put after drivers"
     route_changes $before "$label round $round"
   }
 }
-repair_slew "eco slew"
+repair_slew slew
 
 # Clock slew
 # Sign-off holds every register clock pin to 60 ps of slew. The tree builder
@@ -275,7 +275,7 @@ if {[sta::worst_slack -min] < 0} {
 # Slew once more
 # The clock slew and hold rounds route nets again, and in the 1.3 working
 # build one of them left a pin at 357 ps that no later round looked at.
-repair_slew "eco final slew"
+repair_slew "final slew"
 set_max_transition $eco_slew_limit [current_design]
 
 check_wiring

@@ -125,8 +125,9 @@ puts "clock tree: [llength $row_registers] read data registers on the SRAM branc
 # to the nearer pair of partitions, where one buffer clocks the pair's two
 # pins and a repeater drives the line on to the outer pair. With the half
 # buffers in the strip, the pin's own driver took 38 ps to reach them. Each pair's pins face the pair's shared channel, where its
-# buffer stands. No branch is lengthened to match another: the inner pairs'
-# gates are clocked earlier, and the skew budget is spent below the gates.
+# buffer stands. The inner pairs' taps get delay buffers
+# below (Balance) to wait for the outer pairs', since the partitions' own
+# spread and the trunk's together came to 122 ps against the 100 ps limit.
 # The segment lengths and their delays are derived in the specification's
 # clocking section.
 set pin_box [[$block findBTerm clk_core] getBBox]
@@ -234,8 +235,9 @@ set tree_nets [lmap net $tap_nets { $net getName }]
 dict for {region gate} $gates {
   lappend tree_nets [[[$gate findITerm GCLK] getNet] getName]
 }
+set slice_nets [lmap gate [concat {*}[dict values $slice_gates]] { [$gate findITerm GCLK] getNet }]
 foreach net $bank_nets {
-  if {[llength [$net getITerms]] > $bank_tree_least} {
+  if {[llength [$net getITerms]] > $bank_tree_least && $net ni $slice_nets} {
     lappend tree_nets [$net getName]
   }
 }
@@ -281,6 +283,31 @@ foreach side {west east} offset {-1.0 1.0} {
     }
   }
 }
+# Each slice gate stands at its flops' centre and drives one buffer there.
+# The tree builder gave slices one or two levels as it saw fit, and gates
+# placed away from their flops took up to 65 ps more, which spread the rows'
+# slices over 150 ps.
+foreach gate [concat {*}[dict values $slice_gates]] {
+  set net [[$gate findITerm GCLK] getNet]
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [[$iterm getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+    incr count
+  }
+  set x [expr {$sum_x / $count}]
+  set y [expr {$sum_y / $count}]
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+  insert_buffer -buffer_cell $slice_clock_buffer -net [$net getName] \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name clock_store_slice_buffer -net_name clock_store_slice
+}
+
 set row_buffers [dict create]
 foreach pin $sram_pins {
   regexp {u_ram(\d+)} [[$pin getInst] getName] -> row
@@ -333,6 +360,34 @@ proc balance {region pins target insertion} {
   }
   puts [format "clock balance: %s, %d delay buffers, mean %.1f ps for %.1f ps" \
     $region $count [mean_arrival $pins] $target]
+}
+
+# The inner pairs' partitions wait for the outer pairs' at their tap, so
+# that the partitions' leaves stay within the skew limit with the top's.
+proc pair_taps {} {
+  set taps [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match clock_tap_port*_buffer [$inst getName]]} continue
+    set pins {}
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend pins $iterm
+      }
+    }
+    dict set taps $inst $pins
+  }
+  return $taps
+}
+set taps [pair_taps]
+set latest 0.0
+dict for {tap pins} $taps {
+  set latest [expr {max($latest, [mean_arrival $pins])}]
+}
+dict for {tap pins} $taps {
+  lassign [center [$tap getBBox]] x y
+  regexp {clock_tap_(port\d+)_buffer} [$tap getName] -> pair
+  balance $pair $pins $latest [list -load_pins [list [sta::db_to_sta_pin [$tap findITerm A]]] \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]]
 }
 
 set port_pins [lmap stream $streams { $partitions($stream) findITerm clk_core }]

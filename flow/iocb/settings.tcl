@@ -114,8 +114,11 @@ set stream_clock_buffer BUFx4_ASAP7_75t_L
 # Clock wires are estimated as M6, since the trunk and the upper levels of
 # the region trees run on M6 and M7.
 # A partition's clk_core leaves come 187 ps after its pin at SS on average
-# (the partition's routed netlist and sign-off's parasitics), so the top's
-# leaves aim at the mean arrival at the partitions' pins plus that. The SRAM
+# (release 1.2's routed partition and sign-off's parasitics), so the top's
+# leaves aim at the mean arrival at the partitions' pins plus that. Release
+# 1.3's partition, with its bank gates, takes 239 ps; aimed at that, the
+# SRAM clocks came late against the partitions' earliest outputs and 1,140
+# SRAM inputs needed hold buffers at the tree stage, so the aim stays. The SRAM
 # clocks lead the registers that drive them by 60 ps, which covers the
 # SRAM's 50 ps of hold. A delay buffer with no wire to drive adds about one
 # step (ps).
@@ -131,8 +134,9 @@ set sram_clock_lead 60
 # A bank gate drives up to this many pins with no tree behind it. The line
 # store's 16-bit slices spread over about 45 by 30 um and 100 to 150 um of
 # wire, which one ICGx2 drove at up to 164 ps of slew at TT (sign-off's
-# limit is 60 ps), so every slice gets a tree of its own.
-set bank_tree_least 8
+# limit is 60 ps), so each slice gate drives one buffer at its flops' centre.
+set bank_tree_least 24
+set slice_clock_buffer BUFx12_ASAP7_75t_L
 set row_clock_buffer BUFx12_ASAP7_75t_L
 set hold_margin 10
 # The constraints' hold uncertainty, and what the routed ECO adds to it at
