@@ -384,11 +384,10 @@ through that change, each with its fix and the run that covers it.
        after the partitions' leaves, and the SRAM read data registers then
        needed hold buffers by the thousand.
      - high
-     - The read data registers are cut into 16-bit slices, one gate a slice,
-       each driving its slice with no tree (``bank_tree_least``).
-     - the top's clock tree stage (store region 383 ps against 492 ps) and
-       the flat clock report
-     - run, partly met (see RC-4)
+     - The read data registers are cut into 16-bit slices, one gate a slice.
+       Their clocking is settled in RC-5.
+     - the top's clock tree stage and the flat clock report
+     - run, superseded by RC-5
    * - RC-3
      - A shift hop from a flop of one clock branch into a bank's flop carries
        their skew into its hold check, at the fast corner in shift. On the
@@ -405,9 +404,37 @@ through that change, each with its fix and the run that covers it.
        so the repair adds hold buffers on data paths from the ungated tree
        into them (about 6,100 at global routing in the working build).
      - high
-     - Open. The regions are balanced on the placement's clock wire
-       estimate only; they need balancing again on the routes, or a wire
-       estimate that matches the router's.
-     - ``scripts/hold_classes.py`` on the top's stage DEFs
+     - The global routing stage measures the regions again on the routes and
+       gives the ungated tree, the scheduler and the inner partition pairs
+       delay buffers where they come early (``flow/iocb/10_global_route.tcl``).
+     - ``scripts/hold_classes.py`` on the top's stage DEFs (6,118 hold
+       buffers at global routing before, 971 in the trial on the working
+       build's placement at 7081b6b)
+     - run in the working build
+   * - RC-5
+     - A 16-bit slice gate driving its flops straight reached 164 ps of
+       clock slew at TT over 100 to 150 um of wire (892 register pins over
+       sign-off's 60 ps). As leaves of the store's tree the slice gates put
+       the read data registers up to 260 ps after their SRAM at SS, where the
+       SRAM's typical view gives 196 ps of read data delay, so about 2,000
+       of them needed hold buffers.
+     - high
+     - Each slice gate stands at its flops' centre and drives one buffer
+       there. Each row's gates hang on the SRAM line at the pair's buffer,
+       behind one row buffer, ahead of the SRAMs' own delay, and the row
+       waits there for the partitions' leaves (``flow/iocb/9_clock_tree.tcl``).
+     - sign-off's clock slew check on the top; ``scripts/hold_classes.py``
+     - run in the working build
+   * - RC-6
+     - With the bank gates the partition's own leaves spread over 33 ps, and
+       with the trunk's 75 ps between the inner and outer pairs the
+       partitions alone span 122 ps, against the 100 ps skew limit; the
+       flat clock report read 160.6 ps at 16d687f.
+     - high
+     - Open. Delay buffers ahead of the inner pairs' taps (7081b6b) cut the
+       skew to 131.7 ps but took every partition gate to 210 to 228 ps from
+       the root, over the 200 ps limit, and were taken out again. The
+       partition's own spread must come down, or the trunk reach the outer
+       pairs earlier.
+     - ``scripts/clock_report.tcl``, flat, with sign-off's parasitics
      - open
-

@@ -295,13 +295,15 @@ drives the line on to the outer pair's channel, where ``clock_tap_port01`` (or
 of its north edge next to the pair's channel, and inside the partition the pin
 drives the regional gate and the ungated branch with no buffer ahead of them.
 
-The trunk reaches the inner pairs' taps about 75 ps before the outer pairs'.
-With the bank gates the partition's own leaves spread over about 33 ps, and
-the two together came to 122 ps against the 100 ps skew limit, so each inner
-pair's tap waits for the outer pairs' behind delay buffers. The gates stay
-within 200 ps of the root, since the outer pairs' gates are the latest.
-Each top region is then balanced below its gate to the partitions' pins
-plus 187 ps at SS, release 1.2's mean latency inside the partition.
+The inner pairs' gates are clocked about 75 ps before the outer pairs'. We do
+not lengthen their branches to match, because the outer pairs' gates already
+come within a few ps of the 200 ps limit on the routed trunk: delay ahead of
+the inner pairs' taps, tried in release 1.3, took every partition gate to 210
+to 228 ps. The difference is spent from the skew budget of the registers,
+and each top region is balanced below its gate to the partitions' pins plus
+187 ps at SS, release 1.2's mean latency inside the partition. With the bank
+gates the partition's own leaves spread over about 33 ps, so the partitions
+alone span about 122 ps, more than the 100 ps skew limit.
 
 The trunk keeps the least width of M6 and M7 (0.032 um), since the kit's
 extraction rules have no other width, with four times the least spacing

@@ -32,10 +32,10 @@ global_route -congestion_report_file $reports/congestion_route.rpt -verbose -all
 # ungated tree, short and under its tap, hardly moves. In the 1.3 working
 # build the partitions' leaves went from 334 to 372 ps at SS, but the
 # ungated tree only from 322 to 331 ps, and the repair put 4,826 hold
-# buffers on paths out of it. So the inner pairs' partitions wait again for
-# the outer pairs', and the ungated tree and the scheduler for the
-# partitions' leaves, where they waited at the tree stage. The read data
-# registers stay tied to their SRAMs, whose read data they take.
+# buffers on paths out of it. So the ungated tree and the scheduler wait
+# again where they waited at the tree stage, when they come early against
+# the partitions' leaves. The read data registers stay tied to their SRAMs,
+# whose read data they take.
 estimate_parasitics -global_routing
 global_route -start_incremental
 set untouched {}
@@ -58,31 +58,13 @@ proc balance_on_routes {region pins target insertion} {
     $region $count $before [mean_arrival $pins] $target]
 }
 
-# Partition pairs
-set taps [dict create]
-foreach inst [$block getInsts] {
-  if {![string match clock_tap_port*_buffer [$inst getName]]} continue
-  set pins {}
-  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend pins $iterm
-    }
-  }
-  dict set taps $inst $pins
-}
-set latest 0.0
-dict for {tap pins} $taps {
-  set latest [expr {max($latest, [mean_arrival $pins])}]
-}
-dict for {tap pins} $taps {
-  lassign [$tap getLocation] x y
-  regexp {clock_tap_(port\d+)_buffer} [$tap getName] -> pair
-  balance_on_routes $pair $pins $latest [list -load_pins [list [sta::db_to_sta_pin [$tap findITerm A]]] \
-    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]]
-}
-
 # Top regions
-set ports [concat {*}[dict values $taps]]
+set ports {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $partition_cell} {
+    lappend ports [$inst findITerm clk_core]
+  }
+}
 set target [expr {[mean_arrival $ports] + $partition_clock_latency}]
 
 set regions [dict create top [list [$block findNet clock_tap_top] {-net clock_tap_top}]]

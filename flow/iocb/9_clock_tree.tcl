@@ -125,9 +125,9 @@ puts "clock tree: [llength $row_registers] read data registers on the SRAM branc
 # to the nearer pair of partitions, where one buffer clocks the pair's two
 # pins and a repeater drives the line on to the outer pair. With the half
 # buffers in the strip, the pin's own driver took 38 ps to reach them. Each pair's pins face the pair's shared channel, where its
-# buffer stands. The inner pairs' taps get delay buffers
-# below (Balance) to wait for the outer pairs', since the partitions' own
-# spread and the trunk's together came to 122 ps against the 100 ps limit.
+# buffer stands. No branch is lengthened to match another: the outer pairs'
+# gates come within a few ps of the 200 ps limit, and delay ahead of the
+# inner pairs' taps took every partition gate over it (210 to 228 ps).
 # The segment lengths and their delays are derived in the specification's
 # clocking section.
 set pin_box [[$block findBTerm clk_core] getBBox]
@@ -360,34 +360,6 @@ proc balance {region pins target insertion} {
   }
   puts [format "clock balance: %s, %d delay buffers, mean %.1f ps for %.1f ps" \
     $region $count [mean_arrival $pins] $target]
-}
-
-# The inner pairs' partitions wait for the outer pairs' at their tap, so
-# that the partitions' leaves stay within the skew limit with the top's.
-proc pair_taps {} {
-  set taps [dict create]
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match clock_tap_port*_buffer [$inst getName]]} continue
-    set pins {}
-    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
-      if {[$iterm isInputSignal]} {
-        lappend pins $iterm
-      }
-    }
-    dict set taps $inst $pins
-  }
-  return $taps
-}
-set taps [pair_taps]
-set latest 0.0
-dict for {tap pins} $taps {
-  set latest [expr {max($latest, [mean_arrival $pins])}]
-}
-dict for {tap pins} $taps {
-  lassign [center [$tap getBBox]] x y
-  regexp {clock_tap_(port\d+)_buffer} [$tap getName] -> pair
-  balance $pair $pins $latest [list -load_pins [list [sta::db_to_sta_pin [$tap findITerm A]]] \
-    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]]
 }
 
 set port_pins [lmap stream $streams { $partitions($stream) findITerm clk_core }]
