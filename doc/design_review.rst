@@ -408,8 +408,7 @@ through that change, each with its fix and the run that covers it.
        gives the ungated tree, the scheduler and the inner partition pairs
        delay buffers where they come early (``flow/iocb/10_global_route.tcl``).
      - ``scripts/hold_classes.py`` on the top's stage DEFs (6,118 hold
-       buffers at global routing before, 971 in the trial on the working
-       build's placement at 7081b6b)
+       buffers before, 1,435 in the working build at b7bf849)
      - run in the working build
    * - RC-5
      - A 16-bit slice gate driving its flops straight reached 164 ps of

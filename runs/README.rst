@@ -30,6 +30,10 @@ rev. B, patch scratch      route      +49.0   0     +32.1    0         0    6,01
 rev. B, first record run   final      +92.3   0     +6.5     n/a       0    6,013      ``release_1_2.rst``
 port, bank gates (1.3)     signed     +17.5   0     +2.4     0         0    3,917      ``release_1_3.rst``
 top, bank gates (1.3)      final      n/a     0     met      n/a       n/a  n/a        ``release_1_3.rst``
+port, scan budget (1.3)    signed     +22.3   0     +8.7     0         0    3,937      ``release_1_3.rst``
+top, rows on SRAM branch   final      +11.8   0     +8.2     n/a       0    n/a        ``release_1_3.rst``
+top, inner pair delay      final      +0.6    0     +8.1     n/a       0    5,819      ``release_1_3.rst``
+top, 1.3 working build     final      +102.0  0     +8.5     n/a       0    5,821      ``release_1_3.rst``
 =========================  =========  ======  ====  =======  ========  ===  =========  ==============================
 
 From the partition's corner clock pin on, overflow is the global router's
@@ -47,6 +51,12 @@ slack of that row is the patch's endpoints on the router's parasitics. Its
 first record run failed only ``levels`` and read the partitions' power from
 their Liberty views, because the partition had not been signed off in that
 build folder (``release_1_2.rst``).
+
+In release 1.3's work the top's rows on the SRAM branch (16d687f) give the
+router's final slack, since that sign-off run was stopped once the next
+change was made; the inner pair delay (7081b6b) signed off but for the goals
+and a levels check that read an out-of-date partition report, and took the
+partition gates over 200 ps in the flat clock report.
 
 ``signoff.csv`` holds the figures of the last recorded sign-off run of each
 level, which sign-off's record check compares against.

@@ -380,16 +380,173 @@ scan enable tree that followed the chain order. The logic group grew by the
 power target waits on the hold class above. This is the first of the three
 attempts that the specification allows before the target is listed.
 
+The cause of the top's hold buffers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The stage means at SS of the working build above, read with placement
+estimates after the tree stage and with the global routes after routing,
+showed where the regions part:
+
+=====================  ===============  ===============  ===============
+group                  release 1.2      1.3 working,     1.3 working,
+                       tree / routes    tree             routes
+=====================  ===============  ===============  ===============
+ungated top            326.9 / 337.1    321.7            331.0
+scheduler              326.0 / 349.0    346.2            414.4
+line store, read data  346.2 / 381.3    382.7            417.6
+partitions' leaves     333.5 / 393.3    333.8            371.9
+=====================  ===============  ===============  ===============
+
+The scheduler tree's upper nets were 2.4 to 3 times as long on the routes as
+their placement estimate (``clknet_3_8`` of the scheduler: 140 um half
+perimeter, 422 um of route, 29.9 fF estimated and 71.8 fF routed), while the
+ungated tree, short and under its tap, stayed. The read data registers
+(2,048 of the store's 2,086) sat behind 16-bit slice gates at the leaves of
+the store tree, up to 260 ps after their own SRAM at SS, where the SRAM's
+typical view gives 196 ps from clock to read data, and their slice gates
+drove 100 to 150 um of wire straight, at up to 164 ps of clock slew at TT.
+A whole sign-off run of that top failed its clocks check on 892 such
+register clock pins.
+
+The fixes (16d687f, 7081b6b): the read data rows take their SRAM's own
+branch behind a row buffer, balanced there to the partitions' leaves, each
+slice gate stands at its flops' centre and drives one buffer there, the
+inner partition pairs wait for the outer pairs at their taps, and the global
+routing stage balances the pairs, the ungated tree and the scheduler again
+on the routes. On the same placement, hold buffers at global routing went
+from 6,118 to 1,744 (rows on their branch) and then to 971:
+
+==========================  ==============  ==============  ==============
+kind, top                   release 1.2     1.3, 1bb1a91    1.3, 7081b6b
+                                            partition
+==========================  ==============  ==============  ==============
+scan input (shift)          1,906           310             332
+data input (func)           1,074           5,123           364
+partition input             156             29              181
+output port                 2                194             0
+logic, not followed         1,189           462             94
+all                         4,327           6,118           971
+==========================  ==============  ==============  ==============
+
+At 7081b6b 365 come from the tree stage and 606 from global routing; the
+routed ECO added none. The largest classes left are the CHI link's flit
+registers (240, from the ungated tree's spread into the port budget's mean)
+and the partitions' ``done_*`` inputs (123). A trial that aimed the top's
+regions at the 1.3 partition's own latency (239 ps after the pin, against
+release 1.2's 187 ps) made the SRAM clocks late against the partitions'
+earliest outputs and took 3,189 hold buffers, 1,140 of them on SRAM inputs
+at the tree stage, so the aim stays at 187 ps.
+
+Working build at 7081b6b
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both levels were built in the working tree at 7081b6b and signed off whole
+with ``--record``. The partition was built from dac87c9's sources, which
+16d687f and 7081b6b leave unchanged, and the top was synthesized before
+16d687f changed a comment of ``rtl/iocb_line_store.sv``. The partition's
+run::
+
+  SIGNOFF PASS iocb_port: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+Partition: power 3.326 mW, cell area 3,936.5 um2, setup +22.3 ps and hold
++8.7 ps. The scan input hold miss of a9bc1d6 came from the func mode's
+scan input budget of half the period: the repair's 11 hold buffers for the
+first flop's 190 ps of hold delay at FF met the same path's setup check at SS.
+At 444 ps outside (dac87c9) it met.
+
+The top's own power in its run, by the groups of the goals:
+
+==================================  ==============  ==============  ==============  ==============
+group (the top's own cells)         release 1.2     1.3, 1bb1a91    1.3, 7081b6b    goal
+                                                    partition
+==================================  ==============  ==============  ==============  ==============
+registers (sequential)              6.531           5.089           4.994           5.167
+clock network and gates             3.163           2.981           3.085           3.163
+logic and repair buffers            3.947           5.095           4.494           3.947
+all                                 13.641          13.164          12.574          12.277
+==================================  ==============  ==============  ==============  ==============
+
+The logic group is 0.547 mW over its goal and the whole 0.297 mW over the
+target (7.8% below release 1.2, against 10%). Its largest parts are the
+repair buffers: 7,215 rebuffers (2.126 mW) and 1,377 load and slew buffers
+(0.810 mW, against 883 and 0.331 mW in release 1.2), on the long nets from
+the partitions into the scheduler's deadline compare and the CHI link.
+Setting the top registers' ideal latency to the partitions' at global
+placement, to ease those paths there, left the placer's 11,322 rebuffers at
+11,342 and was not kept. This is the second attempt at the top's power
+target.
+
+The top's run::
+
+  SIGNOFF FAIL iocb (not signed off): 27 passed; failed: levels; open: goals; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its clocks check passed (16 of 16 items, the read data registers' clock slew
+among them), as did slack (42 of 42), electrical, power, DRC, LVS and drop.
+The levels check failed because the partition's report predates the comment
+change in ``rtl/iocb_line_store.sv``, a file that the partition does not
+read, and the goals check failed on the logic group, which is listed.
+
+Our scripts on that build: flat timing met in both modes (setup +42.8 ps at
+SS, hold +8.2 ps at FF), the scan shift passed every chain at both levels,
+the view checks, the broken views, the reset runs and the view arcs passed,
+and the spare check failed at the top: a rebuffer of the scheduler region
+stands 30.2 um from its nearest spare group (limit 25 um). The clock report
+failed. The delay ahead of the inner pairs' taps had taken every partition
+gate over the 200 ps limit on sign-off's parasitics (210.2 to 226.6 ps,
+against 105.1 to 194.0 ps at 16d687f), and skew still read 134.9 ps
+(16d687f: 160.6 ps; insertion 478.2 ps, 96.3% of the flops behind a gate,
+SLVT 0.7%). On the routes the trunk reads later than its placement estimate,
+which had put the inner taps at 195.7 ps against 181.4 ps for the outer
+ones. The pair delay was taken out again; the skew miss is listed
+(review RC-6).
+
+Working build at b7bf849
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+b7bf849 takes the pair delay out again and keeps the rest. The top was
+rebuilt from its tree stage on the same placement and both levels were
+signed off whole with ``--record`` (the partition again, since the levels
+check follows its sources)::
+
+  SIGNOFF PASS iocb_port: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+  SIGNOFF OPEN iocb (not signed off): 28 passed; open: goals; not applicable: frozen, antenna, rebuilt, faults, record
+
+==================================  ==============  ==============  ==============
+figure (top)                        release 1.2     1.3, 7081b6b    1.3, b7bf849
+==================================  ==============  ==============  ==============
+own power (mW)                      13.641          12.574          12.443
+registers / clock / logic (mW)      6.531 / 3.163   4.994 / 3.085   4.997 / 3.031
+                                    / 3.947         / 4.494         / 4.414
+hold buffers                        4,327           971             1,435
+rebuffers / load and slew buffers   8,049 / 883     7,215 / 1,377   7,929 / 1,095
+cell area (um2)                     6,012.6         5,818.8         5,820.7
+setup / hold, sign-off (ps)         +92.3 / +6.5    +0.6 / +8.1     +102.0 / +8.5
+flat setup / hold (ps)              +49.0 / +6.6    +42.8 / +8.2    +42.9 / +8.7
+partition gates from root (ps)      105 to 188      210 to 227      106 to 188
+flat insertion / skew (ps)          397.0 / 92.2    478.2 / 134.9   438.6 / 134.9
+==================================  ==============  ==============  ==============
+
+Hold buffers came out at 1,435 (311 at the tree stage, 1,124 at global
+routing, none later), under the target of 2,000. The earliest register of
+the flat clock report is a read data register (303.7 ps) and the latest an
+outer partition's queue flop (438.6 ps). The spare check fails on one repair
+buffer of the scheduler region, 25.3 um from its nearest group (limit
+25 um). Flat timing, the scan shift, the view checks, their broken cases and
+the view arcs pass. The power target, the skew and the spare reach are
+listed.
+
 What was not run
 ~~~~~~~~~~~~~~~~
 
-- No release run of 1.3, no ``--record`` run, and no whole sign-off run of
-  the top. CI ran twice from clean clones (58f57ef in 14 min 35 s, a9bc1d6
-  in 19 min 37 s), both with other runs beside them, so not on an idle
-  machine. The top's bench, equivalence, crossings, DRC, LVS, drop and the
-  rest of its checks did not run on the 1.3 layout.
-- Our own scripts on the 1.3 layouts: the view checks, the clock report
-  (gate latency, flat insertion and skew, gate coverage, stream clocks,
-  SLVT), flat timing, scan shift, the spare checks, top cells and view arcs.
-- The hand-off views of 1.3 were built by the flow but not checked.
-- The top was not rebuilt on the last partition.
+- No release run of 1.3. The record in ``runs/signoff.csv`` is the working
+  build's of b7bf849 (partition and top), from which a release run would
+  start; the stale rows of release 1.2's ``iocb_revb`` were taken out of it.
+- CI ran from clean clones at 16d687f (12 min 29 s) and b7bf849 (15 min
+  3 s), both with layout or sign-off runs beside them, so not on an idle
+  machine.
+- ``make power-tables`` and the leakage at SS were not run on the 1.3
+  layouts; the power groups above are summed from sign-off's instance table.
+- ``make top-cells`` was not run on the 1.3 layouts. The reset runs from a
+  random start, which simulate the RTL, passed in the working tree with
+  b7bf849's RTL.
+- A third attempt at the top's power target was not made.
