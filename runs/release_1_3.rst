@@ -535,6 +535,15 @@ buffer of the scheduler region, 25.3 um from its nearest group (limit
 the view arcs pass. The power target, the skew and the spare reach are
 listed.
 
+For the third attempt, the global routing stage of b7bf849 was run twice more
+from its tree stage, once as committed and once with its setup repair held
+to the cells of failing paths (``repair_timing -setup -few_cells``). The
+committed repair resized 2,999 cells (2,292 up, 628 to another threshold)
+although setup was met before it, and ended at +101.7 ps; held to failing
+paths it resized 91 and ended at -7.4 ps, and the router's power estimate at
+SS with default activity fell from 40.8 to 40.2 mW (leakage 1.47 to
+1.31 mW). That stage was not taken further.
+
 What was not run
 ~~~~~~~~~~~~~~~~
 
@@ -549,4 +558,5 @@ What was not run
 - ``make top-cells`` was not run on the 1.3 layouts. The reset runs from a
   random start, which simulate the RTL, passed in the working tree with
   b7bf849's RTL.
-- A third attempt at the top's power target was not made.
+- A third attempt at the top's power target was not made beyond the global
+  routing trial above.
