@@ -288,22 +288,27 @@ The pin drives three SLVT buffers right under it: a BUFx24 for each half of
 the partition row (``clock_trunk_west``, ``clock_trunk_east``) and a BUFx16f
 for the band centre taps. A half's buffer drives a line down to the strip
 between the partitions and the SRAMs and along the strip to the shared channel
-of the nearer pair of partitions. There ``clock_tap_port23`` (or ``45``), a
-BUFx16f, drives the two partitions' ``clk_core`` pins, and a BUFx24 repeater
-drives the line on to the outer pair's channel, where ``clock_tap_port01`` (or
-``67``) drives that pair's pins. A partition's ``clk_core`` pin sits at the end
-of its north edge next to the pair's channel, and inside the partition the pin
-drives the regional gate and the ungated branch with no buffer ahead of them.
+of the inner pair of partitions, where a BUFx24 repeater
+(``clock_trunk_west_23``, ``clock_trunk_east_45``) drives it on to the middle
+of the half. There a BUFx24 fork (``clock_trunk_west_fork``,
+``clock_trunk_east_fork``) drives one net that runs back to the inner pair's
+channel and on to the outer pair's, and ends at the four partitions'
+``clk_core`` pins. Every partition pin therefore has the same path from the
+root. A partition's ``clk_core`` pin sits at the end of its north edge next to
+the pair's channel, and inside the partition the pin drives the regional gate
+and the ungated branch with no buffer ahead of them.
 
-The inner pairs' gates are clocked about 75 ps before the outer pairs'. We do
-not lengthen their branches to match, because the outer pairs' gates already
-come within a few ps of the 200 ps limit on the routed trunk: delay ahead of
-the inner pairs' taps, tried in release 1.3, took every partition gate to 210
-to 228 ps. The difference is spent from the skew budget of the registers,
-and each top region is balanced below its gate to the partitions' pins plus
-187 ps at SS, release 1.2's mean latency inside the partition. With the bank
-gates the partition's own leaves spread over about 33 ps, so the partitions
-alone span about 122 ps, more than the 100 ps skew limit.
+Up to the working builds of release 1.3 each pair had its own BUFx16f at its
+channel, and the repeater to the outer pair stood behind the inner pair's
+tap. The inner pairs' gates were then clocked about 75 ps before the outer
+pairs' (106 against 184 ps), and with the partition's own spread of about
+33 ps the partitions alone spanned about 122 ps, more than the 100 ps skew
+limit. Delay ahead of the inner pairs' taps took every partition gate to 210
+to 228 ps on sign-off's parasitics. The fork costs the outer pairs nothing: it
+replaces the outer pair's 184 um line by a 92 um line and a buffer stage
+whose own branch is only 92 um long. A pair buffer on each branch of the fork
+was tried and made the gates 4 ps later on the placement's estimate and
+23 ps later on the global routes, so the fork drives the pins itself.
 
 The trunk keeps the least width of M6 and M7 (0.032 um), since the kit's
 extraction rules have no other width, with four times the least spacing
@@ -323,13 +328,15 @@ ending in the next one takes about
 with r and c per micron. The delay per micron is least where
 t0 + Rd Cin = 0.35 r c L\ :sup:`2`, which is about 180 um on M6, and the slew
 at the end of such a segment (about 80 ps) already slows the next stage. The
-row's geometry gives each half two segments near that length: 157 um from the
-pin to the inner pair (52 um down and 105 um along the strip) and 184 um on to
-the outer pair, whose delay per micron is within 0.1% of the least. A second repeater halfway along the outer segment was tried at
-placement and made the outer gates 11 ps later, since its own delay outweighs
-the wire delay that it saves. With the half buffers in the strip instead of
-under the pin, the pin's own driver took 38 ps to reach them across 52 um, and
-the outer gates came 14 ps later.
+row's geometry gives each half a first segment near that length, 157 um from
+the pin to the inner pair's channel (52 um down and 105 um along the strip).
+The inner and the outer pair's channels stand 184 um apart, and the fork
+halves that: the repeater drives 92 um of line to the fork, and each branch
+of the fork runs 92 um to its pair's pins. A single 184 um line to the outer
+pair took 37 ps, while a branch of half that length takes about a quarter of
+it, which pays for the fork's own stage. With the half buffers in the strip
+instead of under the pin, the pin's own driver took 38 ps to reach them
+across 52 um, and the outer gates came 14 ps later.
 
 The budget takes each buffer stage at 30 ps (a BUFx24 or BUFx16f SLVT at SS
 driving about 30 fF from a 100 ps edge, on its effective load) and each line at
@@ -358,13 +365,22 @@ one. The router's report gives the stages of the latest gate only.
 
 The band centre taps feed the ungated top registers and the two top gates.
 Below each top gate, and below the ungated tap, delay buffers stand ahead of
-the region's tree until its registers' mean arrival matches the partitions'
-leaves. The SRAM clocks come off the line store gate on a branch of their own,
+the region's tree until its registers' mean arrival comes 210 ps after the
+partitions' pins at SS. The partition's slow view puts its own registers 196
+to 236 ps after its pin, and the top aims a little ahead of the middle,
+because most paths across the boundary run from the partition into the top
+(the line offers and row writes) and a top that captures them early needs
+fewer hold buffers. With an aim of 239 ps and the SRAM lead at 60 ps the top
+needed 2,368 hold buffers in a trial, and with 210 ps and the lead below
+1,448. The SRAM clocks come off the line store gate on a branch of their own,
 built like the trunk: a buffer for each half beside the gate, a line along the
 SRAM row to the inner pair's pin channel, a buffer there for the pair and a
 repeater to the outer pair. Each SRAM's inputs come from the line store
 registers and from its stream's partition, so each pair of SRAMs must lead the
-earlier of the two by 60 ps. Delay buffers ahead of each pair's buffer are set
+earlier of the two by 80 ps: the SRAM's 50 ps of hold and the 5% derates on
+the 200 ps or so of tree at FF that the SRAM does not share with the
+registers. With a lead of 60 ps, 331 SRAM inputs needed hold buffers in that
+trial. Delay buffers ahead of each pair's buffer are set
 from the placed estimates, and the routed ECO then chooses each one's
 threshold (SLVT, LVT or RVT, one footprint) from the routed arrivals.
 
@@ -407,9 +423,9 @@ enable registers, the synchronizers, the configuration copy and the CHI link
 layer with the read collection register, well under the 10% allowed.
 
 Every enable register resets to 1, so each region is clocked during its
-domain's reset. The SRAM clock pins are clocked about 60 ps ahead of the
-flip-flops that drive them, which covers the SRAM's 50 ps hold without hold
-buffers on its inputs. Each stream clock enters on the south edge with its
+domain's reset. The SRAM clock pins are clocked about 80 ps ahead of the
+flip-flops that drive them, which covers the SRAM's 50 ps hold and the
+derates without hold buffers on its inputs. Each stream clock enters on the south edge with its
 stream's pins and feeds only its own partition. ``pclk`` enters on the north
 edge with APB. All clocks are asynchronous to each other. In ``shift`` every
 clock runs at 100 MHz, ``test_mode`` holds every regional gate open and

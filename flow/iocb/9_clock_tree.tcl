@@ -122,14 +122,12 @@ puts "clock tree: [llength $row_registers] read data registers on the SRAM branc
 # The clk_core pin drives three buffers right under it: one for each half of
 # the partition row and one for the band centre taps. A half's buffer drives
 # a line down to the strip between the partitions and the SRAMs and along it
-# to the nearer pair of partitions, where one buffer clocks the pair's two
-# pins and a repeater drives the line on to the outer pair. With the half
-# buffers in the strip, the pin's own driver took 38 ps to reach them. Each pair's pins face the pair's shared channel, where its
-# buffer stands. No branch is lengthened to match another: the outer pairs'
-# gates come within a few ps of the 200 ps limit, and delay ahead of the
-# inner pairs' taps took every partition gate over it (210 to 228 ps).
-# The segment lengths and their delays are derived in the specification's
-# clocking section.
+# to the inner pair's channel, where a repeater drives it on to the middle of
+# the half. There a fork buffer drives one net back to the inner pair's pins
+# and on to the outer pair's, so every partition pin has the same path from
+# the root. With the half buffers in the strip, the pin's own driver took
+# 38 ps to reach them. The segment lengths and their delays are derived in
+# the specification's clocking section.
 set pin_box [[$block findBTerm clk_core] getBBox]
 lassign [center $pin_box] pin_x pin_y
 set row_height [ord::dbu_to_microns [[[lindex [$block getRows] 0] getSite] getHeight]]
@@ -156,28 +154,22 @@ proc mean_pin_x {streams} {
 set streams [lsort -integer [array names partitions]]
 set half [expr {[llength $streams] / 2}]
 set trunk_nets {}
-set branch_nets {}
+set fork_nets {}
 foreach side {west east} offset {-1.0 1.0} members [list \
     [lreverse [lrange $streams 0 [expr {$half - 1}]]] [lrange $streams $half end]] {
   set line [clock_buffer clock_trunk_$side $trunk_buffer [expr {$root_x + $offset}] \
     [expr {[ord::dbu_to_microns [[$block getCoreArea] yMax]] - $row_height}] $root_net]
   lappend trunk_nets $line
-  set pairs {}
-  foreach {one other} $members {
-    lappend pairs [lsort -integer [list $one $other]]
-  }
-  foreach pair $pairs {
-    lassign $pair one other
-    set x [mean_pin_x $pair]
-    set pair_net [clock_buffer clock_tap_port$one$other $tap_buffer $x $strip_y $line]
-    lappend branch_nets $pair_net
-    [$partitions($one) findITerm clk_core] connect $pair_net
-    [$partitions($other) findITerm clk_core] connect $pair_net
-    if {$pair ne [lindex $pairs end]} {
-      set line [clock_buffer clock_trunk_${side}_$one$other $trunk_buffer \
-        [expr {$x + $offset * $trunk_repeater_offset}] $strip_y $line]
-      lappend trunk_nets $line
-    }
+  lassign [lmap {one other} $members { lsort -integer [list $one $other] }] inner outer
+  set inner_x [mean_pin_x $inner]
+  set line [clock_buffer clock_trunk_${side}_[join $inner ""] $trunk_buffer \
+    [expr {$inner_x + $offset * $trunk_repeater_offset}] $strip_y $line]
+  lappend trunk_nets $line
+  set fork [clock_buffer clock_trunk_${side}_fork $trunk_buffer \
+    [expr {($inner_x + [mean_pin_x $outer]) / 2}] $strip_y $line]
+  lappend fork_nets $fork
+  foreach stream [concat $inner $outer] {
+    [$partitions($stream) findITerm clk_core] connect $fork
   }
 }
 set tap_nets {}
@@ -201,13 +193,13 @@ dict for {region gate} $gates {
 # extraction rules, so that the router's and sign-off's extractions agree.
 # Wider wires were read at the least width's resistance at sign-off and
 # clocked the partitions 25 to 30 ps later there. The wires get double
-# spacing. The pair nets also take M5, the layer of the partitions' pins.
+# spacing. The fork nets also take M5, the layer of the partitions' pins.
 create_ndr -name clock_trunk -spacing $trunk_wire_spacing
-foreach net $trunk_nets {
+foreach net [concat $trunk_nets $fork_nets] {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
 set_net_routing -layers $trunk_layers [get_nets [lmap net $trunk_nets { $net getName }]]
-set_net_routing -layers $branch_layers [get_nets [lmap net $branch_nets { $net getName }]]
+set_net_routing -layers $branch_layers [get_nets [lmap net $fork_nets { $net getName }]]
 
 # Stream clocks pass the top to their own partition's pin, each through
 # one buffer under the partition.

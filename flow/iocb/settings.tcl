@@ -98,8 +98,8 @@ set spare_radius 20
 # The trunk's nets keep to M6 and M7 at the least width, with four times
 # the least spacing. Against double spacing that took 13 to 20 ps off the
 # outer pairs' pins once routed. The buffers are SLVT, which takes
-# about a fifth off each stage. A repeater stands this far (um) outward of
-# the pair buffer that it shares a line with.
+# about a fifth off each stage. A half's repeater stands this far (um)
+# outward of the inner pair's channel.
 set line_store_gate u_gate_ctrl.u_gate_store.u_icg
 set scheduler_gate u_gate_ctrl.u_gate_sched.u_icg
 set trunk_buffer BUFx24_ASAP7_75t_SL
@@ -113,24 +113,26 @@ set stream_clock_buffer BUFx4_ASAP7_75t_L
 # Region trees and balance
 # Clock wires are estimated as M6, since the trunk and the upper levels of
 # the region trees run on M6 and M7.
-# A partition's clk_core leaves come 187 ps after its pin at SS on average
-# (release 1.2's routed partition and sign-off's parasitics), so the top's
-# leaves aim at the mean arrival at the partitions' pins plus that. Release
-# 1.3's partition, with its bank gates, takes 239 ps; aimed at that, the
-# SRAM clocks came late against the partitions' earliest outputs and 1,140
-# SRAM inputs needed hold buffers at the tree stage, so the aim stays. The SRAM
-# clocks lead the registers that drive them by 60 ps, which covers the
-# SRAM's 50 ps of hold. A delay buffer with no wire to drive adds about one
-# step (ps).
+# The partition's timing view puts its clk_core registers 196 to 236 ps
+# after its pin at SS, so the top's leaves aim at the mean arrival at the
+# partitions' pins plus 210 ps, a little ahead of the middle. Most paths
+# across the boundary run from the partition into the top (its line offers
+# and row writes), and a top that captures them early needs fewer hold
+# buffers. The SRAM clocks lead the registers that drive them by 80 ps, the
+# SRAM's 50 ps of hold and the derates of the 200 ps or so of tree that they
+# do not share at FF. With an aim of 239 ps and a lead of 60 ps the top
+# needed 2,368 hold buffers, 331 of them at SRAM inputs, and with 210 and
+# 80 ps 1,448, none there. A delay buffer with no wire to drive adds about
+# one step (ps).
 set clock_wire_layer M6
 set cts_buffers {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 set cts_root_buffer BUFx12_ASAP7_75t_L
 set cts_max_skew 30
 set cts_max_slew 60
-set partition_clock_latency 187
+set partition_clock_latency 210
 set delay_buffer BUFx4_ASAP7_75t_L
 set delay_step 20.0
-set sram_clock_lead 60
+set sram_clock_lead 80
 # A bank gate drives up to this many pins with no tree behind it. The line
 # store's 16-bit slices spread over about 45 by 30 um and 100 to 150 um of
 # wire, which one ICGx2 drove at up to 164 ps of slew at TT (sign-off's
