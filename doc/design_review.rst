@@ -405,8 +405,8 @@ through that change, each with its fix and the run that covers it.
        into them (about 6,100 at global routing in the working build).
      - high
      - The global routing stage measures the regions again on the routes and
-       gives the ungated tree, the scheduler and the inner partition pairs
-       delay buffers where they come early (``flow/iocb/10_global_route.tcl``).
+       gives the ungated tree and the scheduler delay buffers where they come
+       early (``flow/iocb/10_global_route.tcl``).
      - ``scripts/hold_classes.py`` on the top's stage DEFs (6,118 hold
        buffers before, 1,435 in the working build at b7bf849)
      - run in the working build
@@ -428,12 +428,13 @@ through that change, each with its fix and the run that covers it.
      - With the bank gates the partition's own leaves spread over 33 ps, and
        with the trunk's 75 ps between the inner and outer pairs the
        partitions alone span 122 ps, against the 100 ps skew limit; the
-       flat clock report read 160.6 ps at 16d687f.
+       flat clock report read 160.6 ps at 16d687f and 134.9 ps at b7bf849.
      - high
-     - Open. Delay buffers ahead of the inner pairs' taps (7081b6b) cut the
-       skew to 131.7 ps but took every partition gate to 210 to 228 ps from
-       the root, over the 200 ps limit, and were taken out again. The
-       partition's own spread must come down, or the trunk reach the outer
-       pairs earlier.
+     - Each half of the trunk ends in a fork at its middle, whose one net
+       drives the inner and the outer pair's pins, so every partition pin has
+       the same path from the root (specification, Trunk). Delay ahead of the
+       inner pairs' taps (7081b6b) had taken every partition gate over the
+       200 ps limit and was taken out again. The top's regions aim at the
+       partitions' pins plus 210 ps.
      - ``scripts/clock_report.tcl``, flat, with sign-off's parasitics
-     - open
+     - run in the working build

@@ -338,30 +338,33 @@ it, which pays for the fork's own stage. With the half buffers in the strip
 instead of under the pin, the pin's own driver took 38 ps to reach them
 across 52 um, and the outer gates came 14 ps later.
 
-The budget takes each buffer stage at 30 ps (a BUFx24 or BUFx16f SLVT at SS
-driving about 30 fF from a 100 ps edge, on its effective load) and each line at
-its full Elmore delay, r L (c L / 2 + Cin), with 0.16 fF/um. The routed figures
-are late arrivals of the release run, on sign-off's parasitics with the
-router's beside them.
+The budget takes each buffer stage at 30 ps (a BUFx24 SLVT at SS driving
+about 30 fF from a 100 ps edge, on its effective load; 35 ps for the fork,
+which drives 41 fF) and each line at its full Elmore delay,
+r L (c L / 2 + Cin), with 0.16 fF/um and the four pins' 12 fF at the end of
+a branch. The routed figures are late arrivals of the working build at
+f2a67a7 on sign-off's parasitics, for the latest partition gate (``u_port4``)
+and the earliest (``u_port2``), with the router's total beside them.
 
-==================================  ======  ======  =============  =============  =============
-segment                             um      budget  ``u_port5``,   ``u_port0``,   ``u_port0``,
-                                                    sign-off       sign-off       router
-==================================  ======  ======  =============  =============  =============
-SoC driver and pin net              2       16      16.1           16.1           16.3
-half buffer (BUFx24)                        30      29.4           29.6           29.5
-line to the inner pair              157     28      30.2           30.7           28.7
-inner pair buffer (BUFx16f)                 30      29.7
-repeater (BUFx24)                           35                     37.1           36.7
-line to the outer pair              184     37                     37.3           34.9
-outer pair buffer (BUFx16f)                 30                     30.9           30.6
-stub, pin and gate                  6       2       1.8            1.7            1.6
-gate                                        106,    107.2          183.4          178.2
-                                            178
-==================================  ======  ======  =============  =============  =============
+==================================  ======  ======  =============  =============
+segment                             um      budget  ``u_port4``    ``u_port2``
+==================================  ======  ======  =============  =============
+SoC driver and pin net              2       16      16.1           16.1
+half buffer (BUFx24)                        30      29.4           29.5
+line to the inner pair's channel    157     28      27.1           25.4
+repeater (BUFx24)                           30      36.1           35.7
+line to the fork                    92      11      12.2           12.9
+fork (BUFx24)                               35      32.5           32.7
+branch, pin and gate                98      16      20.1           19.0
+gate, sign-off                              166     173.6          171.3
+gate, router                                        170.1          166.1
+==================================  ======  ======  =============  =============
 
-Times are in ps. ``u_port5`` is an inner partition and ``u_port0`` an outer
-one. The router's report gives the stages of the latest gate only.
+Times are in ps. ``u_port4`` is an inner partition of the east half and
+``u_port2`` one of the west half. All eight gates lie between 171.3 and
+173.6 ps on sign-off's parasitics (``doc/trunk_latency.rst``). The pins see
+a 66 to 69 ps edge at SS from the fork, against 20 ps from the pair buffers
+before, which makes the partition's first clock buffer about 12 ps slower.
 
 The band centre taps feed the ungated top registers and the two top gates.
 Below each top gate, and below the ungated tap, delay buffers stand ahead of

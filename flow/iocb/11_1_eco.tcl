@@ -157,14 +157,20 @@ repair_slew slew
 # judges its leaves at placement, and a leaf whose wires detour through the
 # SRAM band can come out well over on the routed wires (101 ps on 42 line
 # store registers once the spare flops had changed the clustering). Such a
-# leaf's buffer gets the next drive up, a round at a time.
+# leaf's buffer gets the next drive up, a round at a time. A leaf that is
+# over with the strongest drive has registers placed far from the rest (a
+# read data slice with four of its 16 flops 40 um away read 62.9 ps at TT in
+# sign-off), so its pins over the limit get a buffer of their own at their
+# centre.
 for {set round 1} {$round <= $eco_rounds} {incr round} {
   extract_parasitics -for_timing
   set nets [dict create]
+  set late_pins [dict create]
   foreach pin [all_registers -clock_pins] {
     if {[get_property $pin slew_max] <= $eco_clock_slew_limit} continue
     set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
     dict set nets [$net getName] $net
+    dict lappend late_pins [$net getName] $pin
   }
   puts "eco clock slew round $round: [dict size $nets] clock nets with a register pin over $eco_clock_slew_limit ps"
   if {[dict size $nets] == 0} break
@@ -177,7 +183,25 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     set inst [$driver getInst]
     set master [stronger [$inst getMaster]]
     if {$master eq ""} {
-      puts "eco clock slew: no stronger drive for [$inst getName]"
+      set pins [dict get $late_pins $name]
+      set blocks [lmap pin $pins { expr {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock] ? $pin : [continue]} }]
+      if {[llength $blocks] || [llength $pins] == [llength [get_pins -of_objects [get_nets -of_objects [lindex $pins 0]] -filter "direction == input"]]} {
+        puts "eco clock slew: no stronger drive for [$inst getName]"
+        continue
+      }
+      set sum_x 0
+      set sum_y 0
+      foreach pin $pins {
+        lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+      }
+      set count [llength $pins]
+      insert_buffer -buffer_cell $eco_clock_buffer -load_pins $pins \
+        -location [list [ord::dbu_to_microns [expr {$sum_x / $count}]] [ord::dbu_to_microns [expr {$sum_y / $count}]]] \
+        -buffer_name clock_eco_slew_buffer -net_name clock_eco_slew
+      puts "eco clock slew: a buffer for $count pins of $name"
+      incr resized
       continue
     }
     $inst setDoNotTouch 0
@@ -185,7 +209,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     $inst setDoNotTouch 1
     incr resized
   }
-  puts "eco clock slew round $round: $resized clock buffers made stronger"
+  puts "eco clock slew round $round: $resized clock buffers made stronger or added"
   if {$resized == 0} break
   route_changes $before "clock slew round $round"
 }

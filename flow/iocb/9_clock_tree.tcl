@@ -410,12 +410,16 @@ foreach inst [$block getInsts] {
 }
 
 # Port budgets against the built trees, then repair at both corners
+# Setup is repaired by sizing alone. Once sizing had met setup but for two
+# ends 16 ps short, the repair's buffering pass put in 3,700 buffers, which
+# took the routed top's cells 41 um2 over release 1.2's; the global routing
+# stage closes what sizing leaves.
 set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_design
-repair_timing -setup
+repair_timing -setup -skip_buffering
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement

@@ -171,6 +171,7 @@ set eco_rounds 5
 # extraction. Sign-off's limit is 60 ps, and the 17 pins that it once read
 # over it, at 78 to 89 ps, were all over 75 ps here.
 set eco_clock_slew_limit 55
+set eco_clock_buffer BUFx12_ASAP7_75t_L
 
 # Fill and GDS
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
