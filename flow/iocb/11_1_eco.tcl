@@ -103,7 +103,9 @@ proc route_changes {before label} {
 # on the routed wires also buffers against crosstalk, which no limit asks
 # for, and put 10,900 buffers on 8,800 nets here. So each net with a pin over
 # the limit, less a margin, gets a stronger driver or, where none of the
-# driver's kind is stronger, a buffer after it. The test enables are constant
+# driver's kind is stronger, a buffer halfway between the driver and its
+# loads. A buffer beside the driver left the whole wire on its own output,
+# and a 213 um net read 495 ps at SS in sign-off. The test enables are constant
 # under case analysis, which hides their slew from the timer, while sign-off
 # checks it.
 proc repair_slew {label} {
@@ -142,12 +144,29 @@ proc repair_slew {label} {
         replace_cell [sta::db_inst_to_sta $inst] [$master getName]
         incr resized
       } else {
-        insert_buffer -buffer_cell $eco_buffer -net $name -buffer_name eco_slew_buffer -net_name eco_slew
+        lassign [$inst getLocation] driver_x driver_y
+        set sum_x 0
+        set sum_y 0
+        set count 0
+        foreach iterm [$net getITerms] {
+          if {![$iterm isInputSignal]} continue
+          lassign [[$iterm getInst] getLocation] x y
+          incr sum_x $x
+          incr sum_y $y
+          incr count
+        }
+        set x [expr {($driver_x + $sum_x / max($count, 1)) / 2}]
+        set y [expr {($driver_y + $sum_y / max($count, 1)) / 2}]
+        insert_buffer -buffer_cell $eco_buffer -net $name -buffer_name eco_slew_buffer -net_name eco_slew \
+          -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
         incr buffered
       }
     }
-    puts "eco $label round $round: $resized drivers made stronger, $buffered buffers put after drivers"
+    puts "eco $label round $round: $resized drivers made stronger, $buffered buffers put halfway along their nets"
     route_changes $before "$label round $round"
+    if {$round == $eco_rounds} {
+      puts "eco $label: the last round's edits were not measured again"
+    }
   }
 }
 repair_slew slew
