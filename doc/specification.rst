@@ -343,28 +343,29 @@ about 30 fF from a 100 ps edge, on its effective load; 35 ps for the fork,
 which drives 41 fF) and each line at its full Elmore delay,
 r L (c L / 2 + Cin), with 0.16 fF/um and the four pins' 12 fF at the end of
 a branch. The routed figures are late arrivals of the working build at
-f2a67a7 on sign-off's parasitics, for the latest partition gate (``u_port4``)
-and the earliest (``u_port2``), with the router's total beside them.
+0989678 on sign-off's parasitics, for the latest partition gate (``u_port5``)
+and the earliest (``u_port1``), with the router's total beside them.
 
 ==================================  ======  ======  =============  =============
-segment                             um      budget  ``u_port4``    ``u_port2``
+segment                             um      budget  ``u_port5``    ``u_port1``
 ==================================  ======  ======  =============  =============
 SoC driver and pin net              2       16      16.1           16.1
-half buffer (BUFx24)                        30      29.4           29.5
-line to the inner pair's channel    157     28      27.1           25.4
-repeater (BUFx24)                           30      36.1           35.7
-line to the fork                    92      11      12.2           12.9
-fork (BUFx24)                               35      32.5           32.7
-branch, pin and gate                98      16      20.1           19.0
-gate, sign-off                              166     173.6          171.3
-gate, router                                        170.1          166.1
+half buffer (BUFx24)                        30      29.5           29.5
+line to the inner pair's channel    157     28      26.6           25.0
+repeater (BUFx24)                           30      35.8           35.2
+line to the fork                    92      11      14.9           14.3
+fork (BUFx24)                               35      33.4           33.3
+branch, pin and gate                98      16      23.1           18.9
+gate, sign-off                              166     179.3          172.3
+gate, router                                        174.9          169.8
 ==================================  ======  ======  =============  =============
 
-Times are in ps. ``u_port4`` is an inner partition of the east half and
-``u_port2`` one of the west half. All eight gates lie between 171.3 and
-173.6 ps on sign-off's parasitics (``doc/trunk_latency.rst``). The pins see
-a 66 to 69 ps edge at SS from the fork, against 20 ps from the pair buffers
-before, which makes the partition's first clock buffer about 12 ps slower.
+Times are in ps. ``u_port5`` is an inner partition of the east half and
+``u_port1`` an outer one of the west half. All eight gates lie between 172.3
+and 179.3 ps on sign-off's parasitics (``doc/trunk_latency.rst``). The pins
+see a 66 to 77 ps edge at SS from the fork, against 20 ps from the pair
+buffers before, which makes the partition's first clock buffer about 12 ps
+slower.
 
 The band centre taps feed the ungated top registers and the two top gates.
 Below each top gate, and below the ungated tap, delay buffers stand ahead of

@@ -34,6 +34,10 @@ port, scan budget (1.3)    signed     +22.3   0     +8.7     0         0    3,93
 top, rows on SRAM branch   final      +11.8   0     +8.2     n/a       0    n/a        ``release_1_3.rst``
 top, inner pair delay      final      +0.6    0     +8.1     n/a       0    5,819      ``release_1_3.rst``
 top, 1.3 working build     final      +102.0  0     +8.5     n/a       0    5,821      ``release_1_3.rst``
+top, fork trunk            signed     +82.8   0     +7.6     n/a       0    6,055      ``release_1_3.rst``
+top, no placer repair      final      +88.3   0     +8.0     n/a       0    n/a        ``release_1_3.rst``
+top, far-pin clock buffer  signed     +61.8   0     +8.6     n/a       0    5,700      ``release_1_3.rst``
+top, 1.3 working build 2   signed     +57.3   0     +8.6     n/a       0    5,703      ``release_1_3.rst``
 =========================  =========  ======  ====  =======  ========  ===  =========  ==============================
 
 From the partition's corner clock pin on, overflow is the global router's
@@ -57,6 +61,12 @@ router's final slack, since that sign-off run was stopped once the next
 change was made; the inner pair delay (7081b6b) signed off but for the goals
 and a levels check that read an out-of-date partition report, and took the
 partition gates over 200 ps in the flat clock report.
+
+The fork trunk (f2a67a7) failed sign-off's clocks check on one register
+clock pin and the area goal, 515dbfe (far-pin clock buffer) only the
+electrical check, and 0989678 (working build 2) is open on the logic power
+goal alone. The third power attempt's row gives the router's final slack,
+since it was not signed off (``release_1_3.rst``).
 
 ``signoff.csv`` holds the figures of the last recorded sign-off run of each
 level, which sign-off's record check compares against.

@@ -544,19 +544,193 @@ paths it resized 91 and ended at -7.4 ps, and the router's power estimate at
 SS with default activity fell from 40.8 to 40.2 mW (leakage 1.47 to
 1.31 mW). That stage was not taken further.
 
+Trunk fork
+~~~~~~~~~~
+
+The flat clock report of b7bf849 put the inner pairs' gates at 106 ps and
+the outer pairs' at 184 to 188 ps, and the spread of the registers at
+134.9 ps. Delay ahead of the inner taps had overshot once routed, so we
+looked for a trunk on which every partition pin has the same path. Each half
+now ends in a fork at its middle: the repeater at the inner pair's channel
+drives 92 um on to a BUFx24, whose one net runs 92 um back to the inner
+pair's pins and 92 um on to the outer pair's (f2a67a7, specification,
+Trunk). The outer pairs lose nothing, since the fork and its 92 um branch
+take about what the old 184 um line did.
+
+Three trials ran from the working build's placement at four threads, each
+through the tree stage and global routing, and the last two to the routed
+top. The gates are the router's own parasitics of the routed top.
+
+=========================  ============  ===========  ==========  ===========  ==========
+trial                      pair buffers  aim, lead    gates (ps)  skew (ps)    hold bufs
+=========================  ============  ===========  ==========  ===========  ==========
+b7bf849                    yes           187, 60 ps   104 to 184  133.7        1,435
+fork with pair buffers     yes           239, 60 ps   not routed  not routed   2,746 (GR)
+fork alone                 no            239, 60 ps   166 to 170  87.0         2,368
+fork alone (f2a67a7)       no            210, 80 ps   166 to 170  86.5         1,448
+=========================  ============  ===========  ==========  ===========  ==========
+
+With the pair buffers the global routes put the partitions' pins 23 ps later
+than without them, near the limit once sign-off's extraction adds its few ps,
+so that trial was not routed. Aimed at the partition's mean latency (239 ps)
+the top came after the partitions' leaves, and the repair put 1,010 hold
+buffers on the scheduler's inputs from the partitions' line offers and 331 on
+SRAM inputs, whose 60 ps lead no longer covered the derates once every SRAM
+pair sat at the same latency. At 210 ps and 80 ps of lead the hold buffers
+came back to 1,448 with none at the SRAMs.
+
+Working build at f2a67a7
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top was rebuilt at eight threads from its tree stage on the working
+build's placement and signed off whole with ``--record``; the partition's
+record of b7bf849 stands, since its sources have not changed::
+
+  SIGNOFF FAIL iocb (not signed off): 27 passed; failed: clocks, goals; not applicable: frozen, antenna, rebuilt, faults, record
+
+The flat clock report on that run's parasitics passed: partition gates
+171.3 to 173.6 ps from the root, skew 83.9 ps (earliest a read data register
+at 370.2 ps, latest a tracker register at 454.1 ps), insertion 454.1 ps.
+Setup was +82.8 ps and hold +7.6 ps. Two items failed that had passed at
+b7bf849:
+
+- clocks: ``u_line_store.row_data_q[453]`` read 62.9 ps of clock slew at TT
+  (limit 60 ps), one pin of 6,356. Four flops of its 16-bit slice stand
+  about 40 um from the other twelve, and the slice buffer had already been
+  raised to a BUFx24 by the routed ECO, which then had no stronger drive.
+- goals: cell area 6,054.6 um2 against release 1.2's 6,013. At the tree
+  stage the setup repair had met setup by sizing but for two ends 16 ps
+  short, when its buffering pass put in 3,700 buffers (1,790 in the trial
+  at 239 ps).
+
+The top's own power was 12.517 mW: registers 5.001, clock 3.066 and logic
+4.451 mW, the last against its listed goal of 3.947 mW. 515dbfe repairs
+the tree stage's setup by sizing alone (342 um2 less at that stage, setup
+met) and has the routed ECO give a clock leaf's far pins a buffer of their
+own where no stronger drive is left.
+
+Working build at 515dbfe
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top was rebuilt at eight threads from its tree stage and signed off
+whole with ``--record``::
+
+  SIGNOFF FAIL iocb (not signed off): 27 passed; failed: electrical; open: goals; not applicable: frozen, antenna, rebuilt, faults, record
+
+Clocks passed, the far-pin clock buffers having ended the slew miss, and
+the cell area came to 5,700.3 um2 (goal 6,013). Setup was +61.8 ps and hold
++8.6 ps; hold buffers 1,183 (447 at the tree stage, 736 at global routing).
+The top's own power was 12.286 mW (registers 5.001, clock 3.073, logic
+4.212 mW), 0.009 mW over its target of 12.277 mW, and the logic group stays
+over its goal. The electrical check failed on four pins at up to 495 ps of
+slew at SS (limit 320 ps): each was the input of a logic cell 213 um from an
+ECO slew buffer that had been put right after its driver, so the whole wire
+stayed on the buffer's output and the rounds went on making that buffer
+stronger. 0989678 puts such a buffer halfway along its net.
+
+The routed top's own final report read setup +4.0 ps and hold -13.8 ps at
+the CHI ports on this layout. That stage reads the constraints before the
+parasitics, so the port delays were referred to a register chosen on
+unextracted timing; read after the parasitics, as sign-off reads them, the
+same layout gave +58.3 and +8.8 ps. The stage's report is therefore not to
+be read for the port paths; the flow was not changed for it.
+
+Working build at 0989678
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top was rebuilt from its routed ECO on 515dbfe's routes and signed off
+whole with ``--record``; the partition's record of b7bf849 stands::
+
+  SIGNOFF OPEN iocb (not signed off): 28 passed; open: goals; not applicable: frozen, antenna, rebuilt, faults, record
+
+====================================  ==============  ==============  ==============
+figure (top)                          release 1.2     1.3, b7bf849    1.3, 0989678
+====================================  ==============  ==============  ==============
+own power (mW)                        13.641          12.443          12.313
+registers / clock / logic (mW)        6.531 / 3.163   4.997 / 3.031   5.002 / 3.086
+                                      / 3.947         / 4.414         / 4.224
+rebuffers / load and slew buffers     8,049 / 883     7,929 / 1,095   6,312 / 1,082
+hold buffers                          4,327           1,435           1,183
+cell area (um2)                       6,012.6         5,820.7         5,703.0
+setup / hold, sign-off (ps)           +92.3 / +6.5    +102.0 / +8.5   +57.3 / +8.6
+flat setup / hold (ps)                +49.0 / +6.6    +42.9 / +8.7    +29.7 / +8.8
+partition gates from root (ps)        105 to 188      106 to 188      172 to 179
+flat insertion / skew (ps)            397.0 / 92.2    438.6 / 134.9   453.9 / 84.4
+static drop, VDD (%)                  1.92            1.77            1.87
+====================================  ==============  ==============  ==============
+
+The skew limit is met with 15.6 ps in hand, the latest register now being a
+read data register behind one of the ECO's far-pin clock buffers and the
+earliest another read data register. The own power is 9.7% below release
+1.2's, against the 10% asked (12.277 mW): the logic group misses its goal by
+0.277 mW while the registers and the clock are 0.165 and 0.077 mW under
+theirs. The spare check still fails on the scheduler region's rebuffer4080
+(25.3 um, limit 25 um).
+
+The top's mutants are 27 of 30 (90%, limit 85%). The survivors hold the
+scheduler gate's test enable at 1 at one partition's gate (so that gate
+never closes), hold the first stage of one partition's stream reset
+synchronizer at 1 (so the reset is released a cycle early), and invert one
+bit of the core time's reset value. By reasoning, not by a run, each changes
+power or timing by a cycle and not what the bench checks at the ports: a
+gate held open only costs power, and deadlines are compared relative to the
+core time. The bench is locked in this release, so these stay listed as
+weaknesses of its checks and were not mended.
+
+Third attempt at the top's power
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Half of the logic group's power is in repair buffers, and most of those come
+from the placer: its timing-driven passes buffer and size the netlist at an
+overflow of about 0.3, where the cells still stand far from their final
+places, and keep the result (1,030 um2, 24% of the movable area, at the first
+pass). The third attempt let the placer weight the nets by timing but leave
+the netlist alone (``global_placement -keep_resize_below_overflow 0``), so
+that the detailed placement's repair buffers the settled placement instead.
+A repair of spare slack for power at global routing
+(``repair_timing -recover_power 100``) was tried first on the working build's
+routes and was taken back by the repair itself, since it saved no area.
+
+The attempt ran from the power grid of the working build to the routed top,
+with the fork trunk at both aims. Power is the router's estimate at SS with
+its default activity, over the whole top (SRAMs and partitions included),
+since sign-off's workload activity needs a sign-off run.
+
+=================================  ===========  ===========  ===========
+figure (router, routed top)        f2a67a7      no placer    no placer
+                                                repair, 239  repair, 210
+=================================  ===========  ===========  ===========
+power at SS (mW)                   40.4         39.3         38.9
+rebuffers / load and slew buffers  9,504 /      867 /        1,115 /
+                                   1,099        3,454        3,203
+hold buffers                       1,448        5,318        2,333
+setup / hold (ps)                  +91.1 / +8.1 not read     +88.3 / +8.0
+flat skew (ps)                     86.5         not read     150.0
+=================================  ===========  ===========  ===========
+
+The attempt takes about 1.5 mW and 600 um2 off the top's cells on the
+router's figures, but two targets fail with it. The hold buffers rise over
+the 2,000 allowed, most likely because the placer's buffers had given short
+paths their hold delay (not traced), and a spare flip-flop of the scheduler
+region came 516.7 ps after the root, 63 ps after the latest register of
+f2a67a7, which took the skew to 150 ps. It is a leaf of the scheduler's own
+tree (``clknet_leaf_2__11376_``, 18 pins), and why that leaf came late was
+not traced. The attempt was not taken into the flow, and the power target
+stays listed with the working build's figure. Tracing that leaf and a hold
+repair on the attempt's placement are the next work on it.
+
 What was not run
 ~~~~~~~~~~~~~~~~
 
 - No release run of 1.3. The record in ``runs/signoff.csv`` is the working
-  build's of b7bf849 (partition and top), from which a release run would
-  start; the stale rows of release 1.2's ``iocb_revb`` were taken out of it.
-- CI ran from clean clones at 16d687f (12 min 29 s) and b7bf849 (15 min
-  3 s), both with layout or sign-off runs beside them, so not on an idle
-  machine.
-- ``make power-tables`` and the leakage at SS were not run on the 1.3
-  layouts; the power groups above are summed from sign-off's instance table.
-- ``make top-cells`` was not run on the 1.3 layouts. The reset runs from a
-  random start, which simulate the RTL, passed in the working tree with
-  b7bf849's RTL.
-- A third attempt at the top's power target was not made beyond the global
-  routing trial above.
+  build's: the partition's of b7bf849 and the top's of 0989678.
+- On 0989678 the scan shift, the reset runs, the view checks, the SDC views
+  and the view arcs were not run (they ran on b7bf849, whose partition and
+  top RTL are the same); the flat clock report, flat timing and the spare
+  check were.
+- CI ran from a clean clone at f2a67a7 (21 min 32 s) beside a whole sign-off
+  run, so not on an idle machine; the CI time target was not measured.
+- ``make power-tables``, the leakage at SS and ``make top-cells`` were not
+  run on the 1.3 layouts; the power groups above are sign-off's figures.
+- The third power attempt's trials were judged on the router's power
+  estimate with default activity, not on sign-off's workload.

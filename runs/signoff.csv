@@ -1,19 +1,19 @@
 name,figure,value
 iocb,bench_commit_cycles_per_line,2
 iocb,bench_port_cycles_per_beat,1
-iocb,cell_area_um2,5820.66
+iocb,cell_area_um2,5703
 iocb,core_area_um2,113643
 iocb,die_area_um2,115609
 iocb,excepted_endpoints,1144
 iocb,exceptions,16
-iocb,hold_slack_ns,0.008482
+iocb,hold_slack_ns,0.008632
 iocb,max_delays_ns,1.111
 iocb,period_ns,1.111
-iocb,power_mw,80.1093
-iocb,setup_slack_ns,0.101998
+iocb,power_mw,80.0141
+iocb,setup_slack_ns,0.057331
 iocb,synth_cells,26219
 iocb,timed_endpoints,34996
-iocb,wire_length_um,1.12446e+06
+iocb,wire_length_um,1.11681e+06
 iocb_port,bench_commit_cycles_per_line,2
 iocb_port,bench_port_cycles_per_beat,1
 iocb_port,cell_area_um2,3936.47
