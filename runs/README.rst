@@ -63,7 +63,7 @@ and a levels check that read an out-of-date partition report, and took the
 partition gates over 200 ps in the flat clock report.
 
 The fork trunk (f2a67a7) failed sign-off's clocks check on one register
-clock pin and the area goal, 515dbfe (far-pin clock buffer) only the
+clock pin and the area goal, 2d6fb45 (far-pin clock buffer) only the
 electrical check, and 0989678 (working build 2) is open on the logic power
 goal alone. The third power attempt's row gives the router's final slack,
 since it was not signed off (``release_1_3.rst``).

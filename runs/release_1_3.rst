@@ -604,13 +604,16 @@ b7bf849:
   at 239 ps).
 
 The top's own power was 12.517 mW: registers 5.001, clock 3.066 and logic
-4.451 mW, the last against its listed goal of 3.947 mW. 515dbfe repairs
+4.451 mW, the last against its listed goal of 3.947 mW. 2d6fb45 repairs
 the tree stage's setup by sizing alone (342 um2 less at that stage, setup
 met) and has the routed ECO give a clock leaf's far pins a buffer of their
 own where no stronger drive is left.
 
-Working build at 515dbfe
+Working build at 2d6fb45
 ~~~~~~~~~~~~~~~~~~~~~~~~
+
+(The commit message of 0989678 names this build by the hash that 2d6fb45
+had before its own message was reworded, 515dbfe; the content is the same.)
 
 The top was rebuilt at eight threads from its tree stage and signed off
 whole with ``--record``::
@@ -638,7 +641,7 @@ be read for the port paths; the flow was not changed for it.
 Working build at 0989678
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The top was rebuilt from its routed ECO on 515dbfe's routes and signed off
+The top was rebuilt from its routed ECO on 2d6fb45's routes and signed off
 whole with ``--record``; the partition's record of b7bf849 stands::
 
   SIGNOFF OPEN iocb (not signed off): 28 passed; open: goals; not applicable: frozen, antenna, rebuilt, faults, record
