@@ -731,8 +731,9 @@ What was not run
   and the view arcs were not run (they ran on b7bf849, whose partition and
   top RTL are the same); the flat clock report, flat timing and the spare
   check were.
-- CI ran from a clean clone at f2a67a7 (21 min 32 s) beside a whole sign-off
-  run, so not on an idle machine; the CI time target was not measured.
+- CI passed from a clean clone of c7f629e with an empty environment in
+  9 min 28 s with nothing else running, under its 20-minute aim (at f2a67a7
+  it took 21 min 32 s beside a whole sign-off run).
 - ``make power-tables``, the leakage at SS and ``make top-cells`` were not
   run on the 1.3 layouts; the power groups above are sign-off's figures.
 - The third power attempt's trials were judged on the router's power
