@@ -33,6 +33,10 @@ REPAIR = [
     (r"(input|output)\d+$", "port buffers"),
     (r"eco_slew_buffer\d*$", "routed ECO slew buffers"),
 ]
+REGIONAL_GATES = {"u_gate.u_icg", "u_gate_ctrl.u_gate_store.u_icg", "u_gate_ctrl.u_gate_sched.u_icg"}
+# Tree leaves, the read data slices' buffers and the routed ECO's clock buffers
+# drive register clock pins.
+LEAF_BUFFERS = r"(clkbuf_leaf|clock_store_slice_buffer|clock_eco_slew_buffer)"
 COMBINATIONAL = [
     (r"spare_", "spare cells"),
     (r"(scan_|test_mode_buffer)", "scan enable and output buffers"),
@@ -159,11 +163,12 @@ def read_origin(path):
 def group_of(name, cell):
     """Group and part of a standard cell, by master and by the flow's names."""
     if cell.startswith("ICG"):
-        return "clock gates", "regional gates"
+        return "clock gates", "regional gates" if name in REGIONAL_GATES else "bank gates"
     if re.match(r"(DFF|SDF|DHL|DLL)", cell):
         return "registers", "spare flops" if name.startswith("spare_") else "synthesized registers"
     if re.match(r"(clkbuf_|clock_)", name):
-        leaf = "leaf buffers" if name.startswith("clkbuf_leaf") else "trunk, taps and tree above the leaves"
+        leaf = ("leaf buffers" if re.match(LEAF_BUFFERS, name)
+                else "trunk, taps and tree above the leaves")
         return "clock network", leaf
     for pattern, part in REPAIR:
         if re.match(pattern, name):

@@ -188,6 +188,7 @@ LEVELS = {
         "regions": {"clock_tap_top_buffer": "region tree, ungated top", "pclk": "pclk tree",
                     "u_gate_ctrl.u_gate_store.u_icg": "region tree, line store",
                     "u_gate_ctrl.u_gate_sched.u_icg": "region tree, scheduler"},
+        "bank_trees": "bank gate trees",
         "hold": "tree and global route stages",
         "scan_flops": False,
     },
@@ -199,6 +200,7 @@ LEVELS = {
         "tree_cells": r"clkbuf_",
         "regions": {"clk_strm": "clk_strm tree", "clk_core": "clk_core tree, ungated",
                     "u_gate.u_icg": "clk_core tree, behind the gate"},
+        "bank_trees": "clk_core tree, behind a bank gate",
         "hold": "tree and global route stages",
         "scan_flops": True,
     },
@@ -262,6 +264,8 @@ def classify(components, ports, nets, before_eco, synth, masters):
         elif name not in before_eco:
             if re.match(r"eco_slew_buffer\d*$", name):
                 classes[name] = ("eco", "slew buffers")
+            elif re.match(r"clock_eco_slew_buffer\d*$", name):
+                classes[name] = ("eco", "clock buffers")
             elif re.match(r"hold\d+$", name):
                 classes[name] = ("eco", "hold buffers")
             else:
@@ -277,9 +281,11 @@ def classify(components, ports, nets, before_eco, synth, masters):
             classes[name] = ("clock", "SRAM branch")
         elif re.match(r"clock_port_strm\d+_buffer\d*$", name):
             classes[name] = ("clock", "stream clocks")
+        elif re.match(r"clock_(delay_)?store_(row|slice)", name):
+            classes[name] = ("clock", "read data rows and slices")
 
     # A region tree cell takes the root above it: the ungated top tap, a
-    # gate, or the pclk pin.
+    # regional gate, a bank gate, or the pclk pin.
     def tree_root(name):
         seen = set()
         while name not in seen:
@@ -296,6 +302,9 @@ def classify(components, ports, nets, before_eco, synth, masters):
             return driver
         raise Failure(f"clock cell {name} lies on a loop")
 
+    def is_bank_gate(name):
+        return name in components and components[name].startswith("ICG") and name.endswith(".u_icg")
+
     regions = LEVEL["regions"]
     for name in clock_cells:
         if name in classes:
@@ -303,6 +312,9 @@ def classify(components, ports, nets, before_eco, synth, masters):
         if not re.match(LEVEL["tree_cells"], name):
             raise Failure(f"clock cell {name} fits no part of the clock tree")
         root = tree_root(name)
+        if root not in regions and is_bank_gate(root):
+            classes[name] = ("clock", LEVEL["bank_trees"])
+            continue
         if root not in regions:
             raise Failure(f"clock cell {name} hangs below {root}, which is no region root")
         classes[name] = ("clock", regions[root])
