@@ -722,6 +722,50 @@ not traced. The attempt was not taken into the flow, and the power target
 stays listed with the working build's figure. Tracing that leaf and a hold
 repair on the attempt's placement are the next work on it.
 
+Where the logic group's excess comes from
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Against release 1.2 the logic group of the working build at 0989678 gains
+0.360 mW in load and slew buffers, 0.055 mW in synthesized logic and
+0.044 mW in the routed ECO's slew buffers, and gives back 0.175 mW in hold
+buffers (``make power-tables`` on that build, with 1.2's own tables above).
+Most of the gain is in the line store, whose rebuffers and load and slew
+buffers are about as many as in 1.2 (1,984 against 1,965) but draw
+1.309 mW against 0.723 mW, because the nets they drive toggle about twice
+as often.
+
+Those buffers carry the read data gathering: each SRAM's read data register
+holds zeros unless it was just read, and the 256-bit OR of the eight rows
+(``collected`` in ``rtl/iocb_line_store.sv``) runs along the SRAM band to
+the collection register by the CHI link. Synthesis makes it of four-input
+gates over rows 0 to 3 and over rows 4 to 7, then combines the halves. The
+sustained workload reads only SRAMs 0 to 3 (rows 4 to 7 never leave zero in
+either run's activity), and the two layouts put the long wires on opposite
+halves. ``scripts/gather_buffers.py`` classes each line store buffer by the
+first logic cell behind it and the rows that reach that cell, from the
+routed DEF, sign-off's instance power and the classes of
+``scripts/top_cells.py`` (for 1.2, on revision B's layout of its release
+build):
+
+==================================  ====================  ====================
+buffers behind                      release 1.2           1.3, 0989678
+==================================  ====================  ====================
+the OR of rows 0 to 3 alone         none                  647, 0.716 mW
+the OR of rows 4 to 7 alone         644, 0.009 mW         none
+the OR of both halves               464, 0.513 mW         437, 0.368 mW
+a row register itself               380, 0.086 mW         572, 0.073 mW
+other logic and registers           477, 0.114 mW         328, 0.152 mW
+==================================  ====================  ====================
+
+So in 1.2 the long wires of the gathering happened to carry the half that
+the workload leaves idle, and in 1.3 the half that it drives. That accounts
+for about 0.6 mW, more than the logic group's 0.277 mW over its goal, and
+the goal itself was release 1.2's figure. With all eight streams reading,
+both halves would toggle alike and the two layouts would draw about the
+same. A layout that moves the active half's wires onto the idle half would
+meet the goal only for this workload, so we did not make one, and the miss
+stays listed.
+
 What was not run
 ~~~~~~~~~~~~~~~~
 
