@@ -316,13 +316,13 @@ if {$table ne ""} {
   puts $file "register's late arrival and skew the spread of the late arrivals (limits"
   puts $file "[format %.0f $stream_insertion_limit] and [format %.0f $stream_skew_limit] ps):"
   puts $file ""
-  set rule "[string repeat = 12]  [string repeat = 9]  [string repeat = 14]  [string repeat = 9]"
+  set rule "[string repeat = 13]  [string repeat = 9]  [string repeat = 14]  [string repeat = 9]"
   puts $file $rule
-  puts $file [format "%-12s  %-9s  %-14s  %-9s" "clock" "registers" "insertion (ps)" "skew (ps)"]
+  puts $file [format "%-13s  %-9s  %-14s  %-9s" "clock" "registers" "insertion (ps)" "skew (ps)"]
   puts $file $rule
   foreach row $stream_rows {
     lassign $row port count insertion spread met
-    puts $file [format "%-12s  %9d  %14.1f  %9.1f" "``$port``" $count $insertion $spread]
+    puts $file [format "%-13s  %9d  %14.1f  %9.1f" "``$port``" $count $insertion $spread]
   }
   puts $file $rule
   close $file
