@@ -699,17 +699,17 @@ with the fork trunk at both aims. Power is the router's estimate at SS with
 its default activity, over the whole top (SRAMs and partitions included),
 since sign-off's workload activity needs a sign-off run.
 
-=================================  ===========  ===========  ===========
-figure (router, routed top)        f2a67a7      no placer    no placer
-                                                repair, 239  repair, 210
-=================================  ===========  ===========  ===========
-power at SS (mW)                   40.4         39.3         38.9
-rebuffers / load and slew buffers  9,504 /      867 /        1,115 /
-                                   1,099        3,454        3,203
-hold buffers                       1,448        5,318        2,333
-setup / hold (ps)                  +91.1 / +8.1 not read     +88.3 / +8.0
-flat skew (ps)                     86.5         not read     150.0
-=================================  ===========  ===========  ===========
+=================================  ============  ============  ============
+figure (router, routed top)        f2a67a7       no placer     no placer
+                                                 repair, 239   repair, 210
+=================================  ============  ============  ============
+power at SS (mW)                   40.4          39.3          38.9
+rebuffers / load and slew buffers  9,504 /       867 /         1,115 /
+                                   1,099         3,454         3,203
+hold buffers                       1,448         5,318         2,333
+setup / hold (ps)                  +91.1 / +8.1  not read      +88.3 / +8.0
+flat skew (ps)                     86.5          not read      150.0
+=================================  ============  ============  ============
 
 The attempt takes about 1.5 mW and 600 um2 off the top's cells on the
 router's figures, but two targets fail with it. The hold buffers rise over
@@ -765,6 +765,44 @@ both halves would toggle alike and the two layouts would draw about the
 same. A layout that moves the active half's wires onto the idle half would
 meet the goal only for this workload, so we did not make one, and the miss
 stays listed.
+
+Partition pins
+~~~~~~~~~~~~~~
+
+Reading the 1.3 abstracts against release 1.2's showed that the partition's
+pins are not where they were. The pin placer places them at the floorplan
+from the netlist, and 1.3's netlist is new, so 654 of the 659 pins moved,
+each on its own edge and layer; the outline is unchanged. The line store
+pins (``ram_wr_*``) now fill the east half of the north edge and the
+scheduler's (``line_*``, ``done_*``) the west half, as the floorplan
+describes, where releases 1.1 and 1.2 had them the other way round. The top
+places each stream's pins under its partition's AXI pins, so the top's
+stream pins moved along the south edge by up to 4.224 um, in the same order.
+Its CHI, APB, scan and clock pins did not move.
+
+A trial put every partition pin back where release 1.2's abstract has it
+(``place_pin`` at each of its positions in place of the pin placer, on a
+copy of d1a0299) and built both levels. The partition came out much as
+before, the top did not (flow reports, not sign-off):
+
+=================================================  ==================  ==================
+figure                                             1.3 working build   1.2's pins
+=================================================  ==================  ==================
+partition setup / hold after routing (ps)          +24.6 / +8.8        +23.9 / +9.6
+top, worst setup before the global route repair    -294.0 (71 ends)    -368.2 (216 ends)
+top, repair buffers after global routing           7,554               21,183
+top, cell area after global routing (um2)          5,672.9             7,030.4
+top, setup / hold after routing (ps)               +74.4 / +8.8        -1.6 / +8.5
+=================================================  ==================  ==================
+
+The top's placement and trees were worked out on 1.3's pins, and with 1.2's
+the read data gathering into ``u_line_store.read_data_q`` needed 8,492 more
+buffers at global routing. The trial was stopped in the routed ECO, since
+the top's cells were already more than 1,000 um2 over the area goal. Release
+1.3 keeps the new pins, and the SoC takes the top's new abstract
+(integration notes). The partition's pins still follow its netlist; placing
+them from a file, as the top's are, would keep a later netlist from moving
+them, and is not done in this release.
 
 What was not run
 ~~~~~~~~~~~~~~~~
