@@ -42,9 +42,9 @@ Each stream clock reaches only its own partition. Insertion is its latest
 register's late arrival and skew the spread of the late arrivals (limits
 350 and 80 ps):
 
-============  =========  ==============  =========
-clock         registers  insertion (ps)  skew (ps)
-============  =========  ==============  =========
+=============  =========  ==============  =========
+clock          registers  insertion (ps)  skew (ps)
+=============  =========  ==============  =========
 ``clk_strm0``       2132           184.5        9.4
 ``clk_strm1``       2132           183.8        9.4
 ``clk_strm2``       2132           183.9        9.4
@@ -53,4 +53,4 @@ clock         registers  insertion (ps)  skew (ps)
 ``clk_strm5``       2132           183.1        9.4
 ``clk_strm6``       2132           183.4        9.4
 ``clk_strm7``       2132           180.8        9.4
-============  =========  ==============  =========
+=============  =========  ==============  =========
