@@ -377,7 +377,7 @@ through that change, each with its fix and the run that covers it.
        its enable, so scan still tests it.
      - ``make scan-shift`` on the final netlists; sign-off's timing in
        ``shift``
-     - run in release 1.3's working build
+     - run in release 1.3's release run, passes
    * - RC-2
      - A gate of 256 flops takes a tree of its own, and the tree builder
        balances the whole store region to those flops: the region came 140 ps
@@ -402,14 +402,14 @@ through that change, each with its fix and the run that covers it.
      - At global routing the top's scheduler and store trees read up to
        140 ps later than at placement, while the ungated top tree does not,
        so the repair adds hold buffers on data paths from the ungated tree
-       into them (about 6,100 at global routing in the working build).
+       into them (about 6,100 at global routing in an early 1.3 working build).
      - high
      - The global routing stage measures the regions again on the routes and
        gives the ungated tree and the scheduler delay buffers where they come
        early (``flow/iocb/10_global_route.tcl``).
      - ``scripts/hold_classes.py`` on the top's stage DEFs (6,118 hold
-       buffers before, 1,435 in the working build at b7bf849)
-     - run in the working build
+       buffers before, 1,183 in release 1.3)
+     - run on release 1.3's release build, passes
    * - RC-5
      - A 16-bit slice gate driving its flops straight reached 164 ps of
        clock slew at TT over 100 to 150 um of wire (892 register pins over
@@ -423,7 +423,7 @@ through that change, each with its fix and the run that covers it.
        behind one row buffer, ahead of the SRAMs' own delay, and the row
        waits there for the partitions' leaves (``flow/iocb/9_clock_tree.tcl``).
      - sign-off's clock slew check on the top; ``scripts/hold_classes.py``
-     - run in the working build
+     - run in release 1.3's release run, passes
    * - RC-6
      - With the bank gates the partition's own leaves spread over 33 ps, and
        with the trunk's 75 ps between the inner and outer pairs the
@@ -437,4 +437,5 @@ through that change, each with its fix and the run that covers it.
        200 ps limit and was taken out again. The top's regions aim at the
        partitions' pins plus 210 ps.
      - ``scripts/clock_report.tcl``, flat, with sign-off's parasitics
-     - run in the working build
+       (84.4 ps of skew, gates at 172.3 to 179.3 ps)
+     - run in release 1.3's release run, passes

@@ -11,11 +11,11 @@ side, and each is hardened from the same views.
 The figures below were measured at SS (0.63 V, 100 C) with the constraints'
 5% derates, timed flat across the top and its partitions. The trunk latency
 table, the ``clk_core`` span and insertion, the stream clocks, the SDC views,
-the spare cells and the view arcs come from the release 1.1 run (see the
-README's Release section). The per-clock insertion table, the gate enable
-table and the exception verdicts were read on the release 1.0 layouts
-(commits 680fea9 and 733a6a9, without spare cells) and were not measured
-again, and each section says so. Clock figures are late arrivals of the
+the scan chains, the spare cells and the view arcs come from the release 1.3
+run (see the README's Release section). The per-clock insertion table, the
+gate enable table and the exception verdicts were read on the release 1.0
+layouts (commits 680fea9 and 733a6a9, without spare cells) and were not
+measured again, and each section says so. Clock figures are late arrivals of the
 rising edge, counted from the die's clock pin.
 
 What the SoC must provide
@@ -174,9 +174,10 @@ Clock insertion
 Each row gives the earliest and the latest arrival at a register's clock pin,
 read on the release 1.0 layout. The figures take the constraints' driver (a
 ``BUFx4``) on the pin, so an SoC driver of another strength moves every figure
-of its clock by the difference. On the release 1.1 layouts ``clk_core``'s
-registers are clocked from 304.8 to 397.0 ps on sign-off's parasitics and
-each stream clock's latest register at 166.0 to 170.9 ps.
+of its clock by the difference. On the release 1.3 layouts ``clk_core``'s
+registers are clocked from 369.5 to 453.9 ps on sign-off's parasitics (365.3
+to 449.6 ps on the router's) and each stream clock's latest register at 180.8
+to 186.7 ps.
 
 ================  =========  =====================  =====================
 clock             registers  sign-off (ps)          router (ps)
@@ -193,44 +194,47 @@ clock             registers  sign-off (ps)          router (ps)
 ``pclk``          312        117.6 to 122.0         116.4 to 120.7
 ================  =========  =====================  =====================
 
-In the release 1.1 run ``clk_core``'s registers span 92.2 ps (90.3 ps on the
+In the release 1.3 run ``clk_core``'s registers span 84.4 ps (84.3 ps on the
 router's parasitics) against a limit of 100 ps, and its latest register stands
-at 397.0 ps against 600 ps. Of them, 96.3% are behind a regional gate, and SLVT
-cells are 0.8% of all cells. Each stream clock spans 4.3 ps (4.5 ps on the
-router's). On the release 1.0 layout the eight SRAM clock pins were clocked
+at 453.9 ps against 600 ps. Of them, 96.3% are behind a regional gate, and SLVT
+cells are 0.7% of all cells. Each stream clock spans 9.4 ps on both
+extractions. On the release 1.0 layout the eight SRAM clock pins were clocked
 between 229.6 and 244.6 ps, ahead of the registers that drive them, which
 covers the SRAM's hold. The routed ECO of release 1.1 keeps each SRAM pair
 55.7 to 67.6 ps ahead of the registers that drive it on the router's
 parasitics.
 
-The earliest ``clk_core`` registers are in the inner partitions
-(``u_port5``) and the latest in the outer ones (``u_port6``), because the
-inner pairs' gates are clocked earlier (see `Known limitations`_).
+The earliest and the latest ``clk_core`` registers are both read data
+registers of the line store (``u_line_store.row_data_q[13]`` at 369.5 ps and
+``row_data_q[453]`` at 453.9 ps). Those registers take their clock from
+their SRAM's branch (Pauillac-IOCB specification, Clock tree).
 
 Trunk latency
 ~~~~~~~~~~~~~
 
 Each regional gate must be clocked at most 200 ps after the ``clk_core`` pin,
-measured on sign-off's parasitics. Every gate meets it in the release 1.1 run.
+measured on sign-off's parasitics. Every gate meets it in the release 1.3 run.
 
 ========================================  =============  ===========
 regional gate                             sign-off (ps)  router (ps)
 ========================================  =============  ===========
-``u_gate_ctrl.u_gate_sched.u_icg``        59.2           59.5
-``u_gate_ctrl.u_gate_store.u_icg``        59.4           59.7
-``u_port0/u_gate.u_icg``                  184.0          175.1
-``u_port1/u_gate.u_icg``                  183.9          175.0
-``u_port2/u_gate.u_icg``                  110.3          107.7
-``u_port3/u_gate.u_icg``                  110.2          107.7
-``u_port4/u_gate.u_icg``                  105.3          102.5
-``u_port5/u_gate.u_icg``                  105.2          102.5
-``u_port6/u_gate.u_icg``                  188.1          182.5
-``u_port7/u_gate.u_icg``                  188.0          182.4
+``u_gate_ctrl.u_gate_sched.u_icg``        59.4           59.6
+``u_gate_ctrl.u_gate_store.u_icg``        59.4           59.6
+``u_port0/u_gate.u_icg``                  172.8          170.2
+``u_port1/u_gate.u_icg``                  172.3          169.8
+``u_port2/u_gate.u_icg``                  172.5          170.3
+``u_port3/u_gate.u_icg``                  172.7          170.5
+``u_port4/u_gate.u_icg``                  179.1          174.7
+``u_port5/u_gate.u_icg``                  179.3          174.9
+``u_port6/u_gate.u_icg``                  177.0          173.1
+``u_port7/u_gate.u_icg``                  177.2          173.3
 ========================================  =============  ===========
 
-The two extractions differ by at most 8.9 ps at a gate. The latest gate
-(``u_port6``) is reached through the pin net, the east half buffer, the
-repeater to the outer pair and that pair's tap buffer, and nothing else.
+The two extractions differ by at most 4.4 ps at a gate. Every partition gate
+is reached through the pin net, its half's buffer, the repeater at the inner
+pair's channel and the fork at the middle of the half, whose one net drives
+all four partitions' pins of that half (Pauillac-IOCB specification, Trunk),
+so the gates of a half stand within 2.3 ps of each other.
 
 Gate enables
 ~~~~~~~~~~~~
@@ -286,19 +290,19 @@ chains                    clock               flip-flops a chain
 4p, 4p+1 (p = 0 to 7)     ``clk_core``        1,654
 4p+2                      ``clk_core``        1,653
 4p+3                      ``clk_strmp``       2,128
-32 to 37                  ``clk_core``        853
-38                        ``clk_core``        852
-39                        ``pclk``            308
+32 to 38                  ``clk_core``        853
+39                        ``pclk``            310
 ========================  ==================  ========================
 
-That makes 62,990 flip-flops on the chains, and the longest chain (a stream
+That makes 62,993 flip-flops on the chains, and the longest chain (a stream
 chain, 2,128 flip-flops) takes 21.3 us to load at 100 MHz. The chains are
-stitched by location after placement. Each level writes its chains, flop by
+stitched after placement, each clock branch's flops together and by
+location within a branch. Each level writes its chains, flop by
 flop from ``scan_in`` to ``scan_out``, to ``reports/scan_chains.txt`` in its
 build folder, and the tester's patterns must follow that order. The
 partitions' lengths come from that list of the release partition, and the
 top's from the release run's stitching log. A chain never ends on the first
-stage of a synchronizer. The spare flops (17 in each partition, 70 at the
+stage of a synchronizer. The spare flops (13 in each partition, 69 at the
 top) and the reset synchronizers, which have an asynchronous clear and no scan
 twin, are the only flip-flops outside the chains.
 
@@ -310,10 +314,10 @@ Both levels carry spare cells for a functional fix in the metal layers alone
 cells with their inputs tied low by the group's own tie cell and their
 outputs free, and its flop is clocked like the logic that it stands by and
 is kept out of the scan chains. A fix reconnects the cells that it needs and
-leaves the tie on the others. Every partition copy holds the same 17 groups
-(1,360 over the eight copies), at the places below in the partition's own
-frame. The odd partitions are mirrored about the vertical axis, so their
-groups' x is counted from the partition's other edge. The top holds 70
+leaves the tie on the others. Every partition copy holds the same 13 groups
+(1,040 cells over the eight copies), at the places below in the partition's
+own frame. The odd partitions are mirrored about the vertical axis, so their
+groups' x is counted from the partition's other edge. The top holds 69
 groups. ``make check-spares`` writes both tables from the final layouts.
 
 .. include:: spares_iocb_port.rst
@@ -370,10 +374,10 @@ pads                     18 columns a net, VDD and VSS staggered by a
 The north VDD row overhangs the die, so only its part over the strap feeds
 the grid. The extra strap pairs over the SRAMs carry no pads in this plan.
 
-Each partition draws what its own power report gives (9.2 mW in the
-sustained workload, with the home node answering with CompDBIDResp), and each
-active SRAM is taken at 3 mW. Sign-off's power check read 128.5 mW for the
-whole block on the release layout. The SoC must deliver the supply
+Each partition draws what its own power report gives (3.3 mW in the
+sustained workload of release 1.3, with the home node answering with
+CompDBIDResp), and each active SRAM is taken at 3 mW. Sign-off's power check
+read 80.0 mW for the whole block on release 1.3's layout. The SoC must deliver the supply
 at the pads within its own drop budget, since the block's 3% starts there.
 
 Hand-off views
@@ -487,17 +491,17 @@ resolved at SS asked up to 73.6 ps more hold at the partition's scan and
 stream inputs than sign-off does. The top's views take no number from the
 arrival and differ between the corners only in their reference pins.
 
-The figures below come from the release 1.1 run (``make signoff`` on a clean
-checkout of c885c00). In every view each port's slack was the same in both
+The figures below come from the release 1.3 run (``make signoff`` on a clean
+checkout of 5b4a147). In every view each port's slack was the same in both
 sessions to within 0.001 ps, and the worst data port slacks were these:
 
 =========================  ===========  ===========  ===========  ===========
 view                       SS setup     SS hold      FF setup     FF hold
 =========================  ===========  ===========  ===========  ===========
-``iocb_port.func.sdc``     7.0 ps       47.6 ps      104.3 ps     14.5 ps
-``iocb_port.shift.sdc``    959.1 ps     55.1 ps      1,040.5 ps   14.9 ps
-``iocb.func.sdc``          146.0 ps     44.1 ps      325.7 ps     11.3 ps
-``iocb.shift.sdc``         506.9 ps     39.7 ps      814.5 ps     9.1 ps
+``iocb_port.func.sdc``     22.9 ps      51.4 ps      103.3 ps     11.6 ps
+``iocb_port.shift.sdc``    1,034.3 ps   57.9 ps      1,076.1 ps   17.6 ps
+``iocb.func.sdc``          57.8 ps      40.2 ps      285.5 ps     11.5 ps
+``iocb.shift.sdc``         479.8 ps     40.2 ps      801.2 ps     11.5 ps
 =========================  ===========  ===========  ===========  ===========
 
 The check reads the router's SPEF, while sign-off extracts its own, so these
@@ -625,7 +629,7 @@ diff is pessimistic for a setup or hold time and a latest delay, and a
 negative one for an earliest delay.
 
 The table below was read on the release 1.0 layouts (commit 733a6a9), and the
-exception verdicts above on the same layouts. The release 1.1 run wrote the
+exception verdicts above on the same layouts. The release 1.3 run wrote the
 same comparison on its own layouts to ``doc/view_arcs.rst``. The figures come
 with the router's parasitics (``11_final.spef`` and ``12_final.spef``), in one run of
 23 s. At FF six port arcs end at another register than at SS, and
@@ -710,26 +714,43 @@ and its views above are revision B's.
 Release 1.3 for the SoC
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.3 keeps the ports, pin order and abstracts of release 1.2: the
-partition's outline, pins and layers, and the top's die, pins and pin order,
-are unchanged. What changes for the SoC is the power budget, since register
-banks now take their clock through gates of their own (specification, Bank
-gates). The figures are the sustained workload's at the typical corner, and
-release 1.3's own come from its release run (README).
+Release 1.3 keeps the ports, the pin order, the die and the floorplan of
+release 1.2. Two things change for the SoC. The top's abstract changes: the
+partition's pins were placed anew from 1.3's netlist, and each stream's 218
+pins stand under its partition's AXI pins, so 217 pins of every stream moved
+along the south edge, by up to 4.224 um and in the same order. The CHI, APB,
+reset, scan and clock pins did not move, and the top's outline, layers and
+supply pins are unchanged. The SoC therefore takes the new top LEF and
+Liberty views. The partition keeps its outline and layers, and it is inside
+the block, so its new pins change nothing at the SoC.
 
-==================================  ==============  ==========================
-figure                              release 1.2     release 1.3 target
-==================================  ==============  ==========================
-partition, each of eight            9.254 mW        at most 8.328 mW
-top's own cells                     13.641 mW       at most 12.277 mW
-SRAMs (Liberty view)                17.194 mW       unchanged
-==================================  ==============  ==========================
+The other change is the power budget, since register banks now take their
+clock through gates of their own (specification, Bank gates). The figures
+are sign-off's for the sustained workload at the typical corner, from the
+release runs (README), and leakage at SS from our leakage script on the
+same layouts.
+
+==================================  ==============  ==============  ===============
+figure                              release 1.2     release 1.3     1.3 target
+==================================  ==============  ==============  ===============
+partition, each of eight            9.254 mW        3.326 mW        at most 8.328
+top's own cells                     13.641 mW       12.313 mW       at most 12.277
+SRAMs (Liberty view)                17.194 mW       17.090 mW
+SRAMs, stated beyond Liberty        24.000 mW       24.000 mW
+whole block (power_mw)              128.870 mW      80.014 mW
+whole block leakage at SS           3.213 mW        3.509 mW
+==================================  ==============  ==============  ===============
+
+The top's own cells miss their target by 0.036 mW, which is listed
+(README). The workload reads only SRAMs 0 to 3 (``runs/release_1_3.rst``),
+so with every stream active the SRAMs' Liberty power and the read data
+gathering draw more than the table gives.
 
 Known limitations
 -----------------
 
 - **Top utilization.** The top's own area (the die less the partitions) is
-  37.8% used at placement in release 1.1, against a 52% target. The
+  37.5% used at placement in release 1.3, against a 52% target. The
   SRAMs are not turned, because a turned macro would put its devices across
   the fin direction, so the SRAM band is 53 um high along the whole 758 um
   row. The miss is listed as open with that reason (Top-level floorplan,
@@ -751,9 +772,8 @@ Known limitations
   arc to its clock pins that counts the clock's latency up to the
   synchronizer as room. At SS the arcs are optimistic by up to 175.3 ps in the
   partition's views and 316.5 ps in the top's (`Reset arcs`_).
-- **Inner partitions are clocked early.** The gates of the inner pairs
-  (``u_port2`` to ``u_port5``) are clocked 74 to 83 ps before those of the outer
-  pairs (105.2 to 110.3 ps against 183.9 to 188.1 ps). The difference is spent
-  from the registers' skew budget, which is why ``clk_core`` spans 92.2 ps of
-  its 100 ps. Lengthening the inner branches to match would only make the
-  inner gates later without making the outer ones earlier.
+- **Partition pins follow the netlist.** The partition's pins are placed by
+  the pin placer from its netlist, so release 1.3's new netlist moved 654 of
+  its 659 pins against release 1.2's abstract, and the top's stream pins
+  with them (Release 1.3 for the SoC). A later netlist can move them again
+  until they are placed from a file, as the top's are.

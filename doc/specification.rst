@@ -342,8 +342,8 @@ The budget takes each buffer stage at 30 ps (a BUFx24 SLVT at SS driving
 about 30 fF from a 100 ps edge, on its effective load; 35 ps for the fork,
 which drives 41 fF) and each line at its full Elmore delay,
 r L (c L / 2 + Cin), with 0.16 fF/um and the four pins' 12 fF at the end of
-a branch. The routed figures are late arrivals of the working build at
-0989678 on sign-off's parasitics, for the latest partition gate (``u_port5``)
+a branch. The routed figures are late arrivals in release 1.3's release run
+on sign-off's parasitics, for the latest partition gate (``u_port5``)
 and the earliest (``u_port1``), with the router's total beside them.
 
 ==================================  ======  ======  =============  =============
@@ -564,32 +564,32 @@ then moves cells by a few microns, and ``make check-spares`` holds the final
 layout to 25 um. A hexagonal cover of radius 20 um serves about 1,040 um2 a
 group, so the partition's regions, which fill nearly its whole core of
 7,695 um2, need at least eight. The farthest-first rule starts at the edges
-and takes about twice that, 17. At the top the scheduler's head and candidate
-registers stand by each partition's line pins, so its region runs the length
-of the band, and it takes 47 of the 70 groups.
+and takes 13 on release 1.3's layout. At the top the scheduler's head and
+candidate registers stand by each partition's line pins, so its region runs
+the length of the band, and it takes 37 of the 69 groups.
 
 =========  ==========  ======  ======  =============  ================
 level      region      groups  cells   region cells   farthest (um)
 =========  ==========  ======  ======  =============  ================
-partition  fifo_read   4       40      3,950          18.0
-partition  merge       8       80      8,080          17.4
-partition  queue       5       50      8,487          18.8
-top        sched       47      470     11,744         20.7
-top        tracker     8       80      6,908          19.7
-top        chi         6       60      3,250          19.6
-top        store       7       70      241            17.7
-top        regs        2       20      1,173          18.5
+partition  fifo_read   2       20      2,286          17.3
+partition  merge       7       70      5,574          18.5
+partition  queue       4       40      4,886          19.5
+top        sched       37      370     11,511         25.3
+top        tracker     9       90      6,894          19.5
+top        chi         10      100     3,407          16.8
+top        store       12      120     275            20.8
+top        regs        1       10      1,169          19.1
 =========  ==========  ======  ======  =============  ================
 
-A partition's 170 spare cells take 19.3 um2, 0.6% of its 26,796 placed cells
-and 0.4% of their area, and add 0.25 points to its utilization. The eight
-copies hold 1,360. The top's 700 take 79.6 um2, 1.6% of its 42,714 cells, and
-add 0.16 points. After them the partition is used to 58.4% at placement, within
-its target, and the top to 37.8%. The figures are from the layouts of the
-release 1.1 run. The spare flops add 17 sinks to the gated tree of each partition's
-4,961 core flops. At the top 55 go on the scheduler's tree, 7 on the line store's, 6 on
-the ungated branch and 2 on ``pclk``. The trunk latency table gives the gates
-and the skew with them in.
+A partition's 130 spare cells take 14.8 um2, 0.7% of its 19,469 placed cells
+and 0.4% of their area, and add 0.19 points to its utilization. The eight
+copies hold 1,040. The top's 690 take 78.5 um2, 1.8% of its 38,802 cells,
+and add 0.16 points. The figures are from the layouts of the release 1.3
+run, where the top's farthest scheduler cell stands 25.3 um from a group,
+over the 25 um that the check allows (listed). Each group's flop is a sink
+of the tree of the logic that it stands by, 13 in each partition and 69 at
+the top, and the trunk latency table gives the gates and the skew with them
+in.
 
 Size record
 -----------
@@ -601,14 +601,15 @@ line removed would take about 200 cells and 55 registers from a partition,
 which is already below the 26,000 cells planned, so ``LINES`` stays at 32, the
 largest value allowed.
 
-The routed top holds 42,879 cells by sign-off's count, which leaves out taps,
-end caps, fill and macros, against 26,032 synthesized and about 15,000 planned
-(``make top-cells`` in the release 1.1 run, held to that run's count). Synthesis
-was already over the plan, and its 25,344 remaining cells (7,660 of them the
-scheduler's logic with its compares against the tracker's entries) make up 59%
-of the count. The growth after synthesis is mostly buffers: 8,939 from repair
-(most of them on the long wires inside the top band and on the partitions'
-core-side links), 4,327 for hold, 2,264 at the ports, and the 700 spare cells.
+The routed top holds 38,802 cells by sign-off's count, which leaves out taps,
+end caps, fill and macros, against 26,219 synthesized and about 15,000 planned
+(``make top-cells`` in the release 1.3 run, held to that run's count).
+Synthesis was already over the plan, and its 25,176 remaining cells (7,654 of
+them the scheduler's logic with its compares against the tracker's entries)
+make up 65% of the count. The growth after synthesis is mostly buffers: 7,561
+from repair (most of them on the long wires inside the top band and on the
+partitions' core-side links), 2,349 at the ports, 1,183 for hold, and the 690
+spare cells.
 
 .. include:: top_cells.rst
 
@@ -647,9 +648,11 @@ that make it up. Registers and clock gates stay LVT.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 0371f86, the last change to ``rtl/``. From here on
-a change to the RTL needs a reason from a report, a review finding or a failing
-test, given in its commit message and in a record under ``runs/``.
+The RTL was frozen at commit 0371f86. From there on a change to the RTL
+needs a reason from a report, a review finding or a failing test, given in
+its commit message and in a record under ``runs/``. The changes since are
+revision B (b5162c7, Revisions) and release 1.3's bank gates (1bb1a91,
+a9bc1d6 and 16d687f, recorded in ``runs/release_1_3.rst``).
 
 ==============================  ==================================================
 item                            at freeze

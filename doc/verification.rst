@@ -433,6 +433,15 @@ survivors. Neither can change an output that the interface specifies:
   is low. From the second edge on both copies are high. The ``reset_alone``
   check above passes with this mutant, as the argument predicts.
 
+In release 1.3's release run the partition's draw catches 29 of 30 (96.7%)
+and the top's 27 of 30 (90.0%), against 85%. The partition's survivor holds
+the first stage of its core reset synchronizer at 1. The top's three hold
+the scheduler gate's test enable at 1 at ``u_port5``'s gate, the first stage
+of ``u_port3``'s stream copy of the core reset at 1, and one bit of the core
+time's reset value inverted. The bench is locked in that release, so they
+stay as weaknesses of its checks (``runs/release_1_3.rst``) and were not
+mended. The last two are of the kinds argued above.
+
 Scan shift
 ~~~~~~~~~~
 

@@ -38,6 +38,9 @@ top, fork trunk            signed     +82.8   0     +7.6     n/a       0    6,05
 top, no placer repair      final      +88.3   0     +8.0     n/a       0    n/a        ``release_1_3.rst``
 top, far-pin clock buffer  signed     +61.8   0     +8.6     n/a       0    5,700      ``release_1_3.rst``
 top, 1.3 working build 2   signed     +57.3   0     +8.6     n/a       0    5,703      ``release_1_3.rst``
+top, 1.2's partition pins  route      -1.6    -2    +8.5     n/a       0    7,030      ``release_1_3.rst``
+release 1.3, partition     signed     +22.3   0     +8.7     0         0    3,937      ``release_1_3.rst``
+release 1.3, top           signed     +57.3   0     +8.6     n/a       0    5,703      ``release_1_3.rst``
 =========================  =========  ======  ====  =======  ========  ===  =========  ==============================
 
 From the partition's corner clock pin on, overflow is the global router's
@@ -67,6 +70,12 @@ clock pin and the area goal, 2d6fb45 (far-pin clock buffer) only the
 electrical check, and 0989678 (working build 2) is open on the logic power
 goal alone. The third power attempt's row gives the router's final slack,
 since it was not signed off (``release_1_3.rst``).
+
+The trial with release 1.2's partition pins gives the flow's routed slack and
+its cell area after global routing, since it was stopped in the routed ECO.
+Release 1.3's release run (5b4a147) signed off the partition and left the top
+open on its logic power goal alone, with the same layouts as the working
+builds (``release_1_3.rst``).
 
 ``signoff.csv`` holds the figures of the last recorded sign-off run of each
 level, which sign-off's record check compares against.
