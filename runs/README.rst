@@ -39,7 +39,7 @@ top, no placer repair      final      +88.3   0     +8.0     n/a       0    n/a 
 top, far-pin clock buffer  signed     +61.8   0     +8.6     n/a       0    5,700      ``release_1_3.rst``
 top, 1.3 working build 2   signed     +57.3   0     +8.6     n/a       0    5,703      ``release_1_3.rst``
 top, 1.2's partition pins  route      -1.6    -2    +8.5     n/a       0    7,030      ``release_1_3.rst``
-release 1.3, partition     signed     +22.3   0     +8.7     0         0    3,937      ``release_1_3.rst``
+release 1.3, partition     signed     +22.3   0     +8.7     0         0    3,936      ``release_1_3.rst``
 release 1.3, top           signed     +57.3   0     +8.6     n/a       0    5,703      ``release_1_3.rst``
 =========================  =========  ======  ====  =======  ========  ===  =========  ==============================
 
