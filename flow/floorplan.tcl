@@ -42,20 +42,43 @@ place_pin -pin_name clk_strm -layer $::env(PIN_LAYER) \
   -location [list $middle 0] -force_to_die_boundary
 
 # Signal pins
+# Every other pin stands where the placement file puts it, so that a new
+# netlist cannot move the abstract's pins, and with them the top's stream
+# pins. The file's clock pin rows are left to the rule above. The pins stay
+# PLACED, as the pin placer left them, so the layout does not change.
 proc port_names {patterns} {
   set names {}
   foreach port [get_ports $patterns] {
-    set name [get_name $port]
-    if {$name ni {clk_core clk_strm}} {
-      lappend names $name
-    }
+    lappend names [get_name $port]
   }
   return $names
 }
-set_io_pin_constraint -pin_names [port_names $::env(SOUTH_PINS)] -region bottom:*
-set_io_pin_constraint -pin_names [port_names $::env(NORTH_PINS)] -region top:*
-place_pins -hor_layers M4 -ver_layers $::env(PIN_LAYER) \
-  -corner_avoidance $::env(PIN_CORNER_AVOIDANCE)
+set edge_ports(south) [port_names $::env(SOUTH_PINS)]
+set edge_ports(north) [port_names $::env(NORTH_PINS)]
+set edge_y(south) 0
+set edge_y(north) $die_height
+
+set file [open $::env(PIN_PLACEMENT)]
+while {[gets $file line] >= 0} {
+  if {[regexp {^\s*(#|$)} $line]} { continue }
+  lassign $line edge port layer x
+  if {$port in {clk_core clk_strm}} { continue }
+  if {![info exists edge_ports($edge)] || $port ni $edge_ports($edge)} {
+    error "$::env(PIN_PLACEMENT): $port is not a port of the $edge edge"
+  }
+  place_pin -pin_name $port -layer $layer -location [list $x $edge_y($edge)] \
+    -force_to_die_boundary -placed_status
+  set placed($port) 1
+}
+close $file
+
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND} || $name in {clk_core clk_strm}} { continue }
+  if {![info exists placed($name)]} {
+    error "port $name is missing from $::env(PIN_PLACEMENT)"
+  }
+}
 
 report_design_area
 save_stage 1_floorplan

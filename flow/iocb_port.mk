@@ -44,7 +44,10 @@ export CENTRED_PINS = clk_strm
 export EAST_END_PINS = clk_core
 export CLOCK_PIN_INSET = 3.08
 export PIN_LAYER = M5
-export PIN_CORNER_AVOIDANCE = 2.0
+# The signal pins keep release 1.3's abstract (flow/port_pins.py wrote the
+# file from it), so the top's stream pins stay where they are.
+export PIN_PLACEMENT = flow/iocb_port_pins.place
+$(RESULTS_DIR)/1_floorplan.odb: $(PIN_PLACEMENT)
 
 # Keep-outs
 # Bands along the two pin edges hold the port buffers and the flops that
