@@ -123,11 +123,15 @@ enables and the top's own chains (32 to 39) on either side, 0.384 um apart.
 Pins on a horizontal edge must be on vertical layers, and they use M5 and M7.
 A layer never has pins on two neighbouring tracks.
 
-The partition's pins are placed at its floorplan by the pin placer, from the
-netlist, on the edge that ``flow/iocb_port.mk`` gives each group. Release
-1.3's netlist moved 654 of them against release 1.2's abstract, and with
-them the top's stream pins by up to 4.224 um, in the same order
-(``runs/release_1_3.rst``, Partition pins).
+The partition's signal pins stand where release 1.3's abstract has them.
+``flow/iocb_port_pins.place`` gives each one's edge, layer and position, and
+``flow/port_pins.py`` wrote it from that abstract; the floorplan checks that
+every port has a row and that its edge is the one that ``flow/iocb_port.mk``
+gives its group. Up to release 1.3 the pin placer put them from the netlist,
+so 1.3's netlist moved 654 of them against release 1.2's abstract, and the
+top's stream pins with them by up to 4.224 um, in the same order
+(``runs/release_1_3.rst``, Partition pins). The file keeps a later netlist
+from moving them again.
 
 Power grid
 ----------

@@ -772,8 +772,9 @@ Known limitations
   arc to its clock pins that counts the clock's latency up to the
   synchronizer as room. At SS the arcs are optimistic by up to 175.3 ps in the
   partition's views and 316.5 ps in the top's (`Reset arcs`_).
-- **Partition pins follow the netlist.** The partition's pins are placed by
-  the pin placer from its netlist, so release 1.3's new netlist moved 654 of
-  its 659 pins against release 1.2's abstract, and the top's stream pins
-  with them (Release 1.3 for the SoC). A later netlist can move them again
-  until they are placed from a file, as the top's are.
+- **Partition pins followed the netlist up to release 1.3.** The pin placer
+  put the partition's pins from its netlist, so release 1.3's netlist moved
+  654 of its 659 pins against release 1.2's abstract, and the top's stream
+  pins with them (Release 1.3 for the SoC). Since the commit after the
+  release they are placed from a file that holds release 1.3's positions,
+  so a later netlist keeps them.
