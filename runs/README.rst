@@ -41,6 +41,7 @@ top, 1.3 working build 2   signed     +57.3   0     +8.6     n/a       0    5,70
 top, 1.2's partition pins  route      -1.6    -2    +8.5     n/a       0    7,030      ``release_1_3.rst``
 release 1.3, partition     signed     +22.3   0     +8.7     0         0    3,936      ``release_1_3.rst``
 release 1.3, top           signed     +57.3   0     +8.6     n/a       0    5,703      ``release_1_3.rst``
+top, read rows kept        final      +69.0   0     +5.2     n/a       0    5,697      ``release_1_3.rst``
 =========================  =========  ======  ====  =======  ========  ===  =========  ==============================
 
 From the partition's corner clock pin on, overflow is the global router's
@@ -75,7 +76,9 @@ The trial with release 1.2's partition pins gives the flow's routed slack and
 its cell area after global routing, since it was stopped in the routed ECO.
 Release 1.3's release run (5b4a147) signed off the partition and left the top
 open on its logic power goal alone, with the same layouts as the working
-builds (``release_1_3.rst``).
+builds (``release_1_3.rst``). The row with the read data registers that keep their row
+(after the release, not landed) gives the flow's final slack; only sign-off's
+power check ran on it.
 
 ``signoff.csv`` holds the figures of the last recorded sign-off run of each
 level, which sign-off's record check compares against.
