@@ -2,7 +2,7 @@
 # Included by tools/tools.mk.
 
 EQCHECK := eqcheck
-EQCHECK_STAGE := 6_scan_stitch
+EQCHECK_STAGE := 7_detail_place
 EQCHECK_DIR := build/equivalence/$(DESIGN)
 EQCHECK_INPUTS := $(EQCHECK_DIR)/inputs
 EQCHECK_REFERENCE := $(EQCHECK_INPUTS)/$(DESIGN)_rtl.v

@@ -54,10 +54,10 @@ views: $(RESULTS_DIR)/$(VIEW_STAGE).odb
 	  VIEW_CORNER=$(corner) LIB_FILES="$(LIB_FILES_$(corner))" \
 	  $(LAYPNR) -log $(RESULTS_DIR)/logs/views_$(corner).log flow/views.tcl &&) true
 
-# Gate of the CI flow after global placement. A constraint that matches
+# Gate of the CI flow after detailed placement. A constraint that matches
 # nothing is only a warning in the tools, so the logs of the stages that read
 # the constraints are searched for it as well.
-ci-gate: $(RESULTS_DIR)/6_scan_stitch.odb
+ci-gate: $(RESULTS_DIR)/7_detail_place.odb
 	$(LAYPNR) -log $(RESULTS_DIR)/logs/ci_gate.log flow/ci_gate.tcl
 	! grep -h -E "STA-[0-9]+.*(not found|matches no|no match)" \
 	  $(RESULTS_DIR)/logs/*.log

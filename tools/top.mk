@@ -21,7 +21,8 @@ $(NETLIST): tools/synth.tcl $(SDC_FUNC) $(wildcard rtl/*.sv) design.json
 
 # Stages, each a session that starts from the one before
 define top_stage
-$(RESULTS_DIR)/$(1).odb: $(2) flow/iocb/$(1).tcl flow/iocb/settings.tcl flow/iocb/platform.tcl flow/spares.tcl flow/unloaded.tcl
+$(RESULTS_DIR)/$(1).odb: $(2) flow/iocb/$(1).tcl flow/iocb/settings.tcl flow/iocb/platform.tcl flow/spares.tcl \
+  flow/spares_add.tcl flow/unloaded.tcl
 	mkdir -p $(RESULTS_DIR)/logs
 	$(LAYPNR) -log $(RESULTS_DIR)/logs/$(1).log flow/iocb/$(1).tcl
 endef
