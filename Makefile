@@ -307,9 +307,11 @@ equivalence:
 #   description, in sign-off;
 # - simulations of our own: the reset runs from random and unknown start
 #   states, the bench at revision A and revision B's checks on revision A;
-# - the partition's flow through global placement and scan stitch with its
-#   gate, equivalence of that netlist, the floorplan and spare cell checks,
-#   early sign-off of both levels (the top from its synthesized netlist).
+# - the partition's flow through scan stitch and detailed placement with its
+#   gate, equivalence of that netlist, the floorplan checks (the edge bands
+#   among them, where port buffers and repair have been added) and spare
+#   cell checks, early sign-off of both levels (the top from its synthesized
+#   netlist).
 CI_OUT := build/signoff/ci
 .PHONY: check check-bench check-sims check-flow
 check:
@@ -327,39 +329,54 @@ check-sims:
 check-flow:
 	$(PORT_MAKE) ci-gate
 	$(PORT_MAKE) equivalence
-	python3 scripts/check_floorplan.py --pending signoff/pending flow/iocb_port.mk build/iocb_port/6_scan_stitch.def
+	python3 scripts/check_floorplan.py --pending signoff/pending flow/iocb_port.mk build/iocb_port/7_detail_place.def
 	python3 scripts/check_spares.py --level iocb_port --report build/iocb_port/reports/spares.txt \
-	  --def build/iocb_port/6_scan_stitch.def $(SPARES_CHECKED)
-	signoff run signoff/iocb_port.toml --early build/iocb_port/6_scan_stitch.def --out $(CI_OUT)/early_iocb_port
+	  --def build/iocb_port/7_detail_place.def $(SPARES_CHECKED)
+	signoff run signoff/iocb_port.toml --early build/iocb_port/7_detail_place.def --out $(CI_OUT)/early_iocb_port
 	$(TOP_MAKE) synth
 	signoff run signoff/iocb.toml --early build/iocb/synth/synth.v --out $(CI_OUT)/early_iocb
 
 # Every level from a clean checkout to GDS and its hand-off views, then
-# sign-off of each level and the project's own checks: the views' check, the
-# trunk and flat clock figures, flat timing, the scan shift of every chain
-# (and its broken-chain case), the reset runs, the spare cell check (and its
-# broken cases), the top's cell count and the view arcs against flat timing.
-# Each runs even when one before it fails, and the target fails if any did.
-# Its failures are the next work; signoff/pending lists what is open. SIGNOFF_FLAGS=--record renews
-# runs/signoff.csv from this run.
+# sign-off of each level and the project's own checks: the placed
+# floorplans, the views' check, the trunk and flat clock figures, flat
+# timing, the scan shift of every chain, the reset runs, the spare cell
+# check, the broken cases of these checks, the top's cell count, the view
+# arcs against flat timing and the power tables. Every step runs even when
+# one before it fails, and the target fails at the end, naming each step
+# that did. Its failures are the next work; signoff/pending lists what is
+# open. SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run.
 SIGNOFF_FLAGS ?=
+SIGNOFF_STEPS = \
+  "signoff run signoff/iocb_port.toml $(SIGNOFF_FLAGS) --out build/signoff/iocb_port" \
+  "signoff run signoff/iocb.toml $(SIGNOFF_FLAGS) --out build/signoff/iocb" \
+  "$(MAKE) --no-print-directory floorplan-check" \
+  "$(MAKE) --no-print-directory check-views" \
+  "$(MAKE) --no-print-directory check-views-broken" \
+  "$(TOP_MAKE) clock-report" \
+  "$(TOP_MAKE) flat-timing" \
+  "$(MAKE) --no-print-directory scan-shift" \
+  "$(MAKE) --no-print-directory scan-shift-broken" \
+  "$(MAKE) --no-print-directory random-start" \
+  "$(MAKE) --no-print-directory check-spares" \
+  "$(MAKE) --no-print-directory check-spares-broken" \
+  "$(MAKE) --no-print-directory top-cells" \
+  "$(MAKE) --no-print-directory view-arcs" \
+  "$(MAKE) --no-print-directory power-tables"
 signoff:
 	$(PORT_MAKE) route views
 	$(MAKE) --no-print-directory port-sdc-views-all
 	$(TOP_MAKE) route views
 	$(MAKE) --no-print-directory top-sdc-views-all
-	@status=0; \
-	signoff run signoff/iocb_port.toml $(SIGNOFF_FLAGS) --out build/signoff/iocb_port || status=1; \
-	signoff run signoff/iocb.toml $(SIGNOFF_FLAGS) --out build/signoff/iocb || status=1; \
-	$(MAKE) --no-print-directory check-views check-views-broken || status=1; \
-	$(TOP_MAKE) clock-report || status=1; \
-	$(TOP_MAKE) flat-timing || status=1; \
-	$(MAKE) --no-print-directory scan-shift scan-shift-broken || status=1; \
-	$(MAKE) --no-print-directory random-start || status=1; \
-	$(MAKE) --no-print-directory check-spares check-spares-broken || status=1; \
-	$(MAKE) --no-print-directory top-cells || status=1; \
-	$(MAKE) --no-print-directory view-arcs || status=1; \
-	exit $$status
+	@failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "signoff step: $$step"; \
+	  if ! $$step; then \
+	    echo "signoff step failed: $$step"; \
+	    failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	echo "signoff steps: $$failed failed"; \
+	test $$failed -eq 0
 
 clean:
 	rm -rf build/iocb_port build/iocb build/signoff build/model build/equivalence build/views_broken \

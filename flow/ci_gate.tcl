@@ -1,7 +1,7 @@
-# Gate after global placement: constraints, placement and supplies
+# Gate after detailed placement: constraints, placement and supplies
 
 source flow/load.tcl
-load_stage 6_scan_stitch
+load_stage 7_detail_place
 estimate_parasitics -placement
 
 set faults {}
@@ -16,8 +16,8 @@ if {[string trim $text] ne ""} {
 }
 
 # Macros: placed, fixed, inside the core and apart
-# Standard cells are not legal yet after global placement, so only the
-# macros, which the floorplan fixed, are held to their places here.
+# The stage's own check_placement holds the standard cells to legal places,
+# so only the macros, which the floorplan fixed, are held to theirs here.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set macros {}

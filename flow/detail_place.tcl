@@ -3,9 +3,10 @@
 source flow/load.tcl
 load_stage 6_scan_stitch
 
-# Port buffers
-# buffer_ports passes over test_mode, which case analysis holds, so it gets
-# its buffer by hand.
+# Buffers of the scan ports
+# The other ports have theirs from global placement, and their nets may not
+# be touched. buffer_ports passes over test_mode, which case analysis holds,
+# so it gets its buffer by hand.
 buffer_ports -buffer_cell $::env(PORT_BUFFER)
 insert_buffer -buffer_cell $::env(SCAN_BUFFER) -net test_mode \
   -buffer_name test_mode_buffer -net_name test_mode_buffered

@@ -73,6 +73,23 @@ foreach gate [get_cells -filter "ref_name =~ ICG*"] {
   }
 }
 
+# Port buffers
+# They go in ahead of global placement, so that it spreads them with the
+# flops that face the ports inside the edge keep-outs. Put in after it, the
+# north edge's 439 buffers took the band from 44% to 62% of its area. The
+# scan and test ports are buffered once the chains are stitched, and the
+# nets from the ports to their buffers stay as they are from here on.
+set test_nets [lmap port [get_ports {scan_* test_mode}] { get_nets -of_objects $port }]
+set_dont_touch $test_nets
+buffer_ports -buffer_cell $::env(PORT_BUFFER)
+unset_dont_touch $test_nets
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$net getSigType] eq "SIGNAL" && ![regexp {^(clk_|scan_|test_mode)} [$bterm getName]]} {
+    $net setDoNotTouch 1
+  }
+}
+
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
 
 # The edge keep-outs steer global placement only. The legalizer would take

@@ -27,14 +27,13 @@ export DONT_USE_CELLS = *x1p*_ASAP7_75t_* *xp*_ASAP7_75t_* DFFHQx4_* DFFLQ* DHL*
   DFFASRHQN*_ASAP7_75t_R DFFASRHQN*_ASAP7_75t_SL
 
 # Floorplan
-# Synthesis gives 3,676 um2 of cells. The scan flops add 512 um2, and taps,
-# port buffers, the scan enable tree and placement repair bring the placed
-# cells to about 4,450 um2. At 58% that takes 7,690 um2 of core. Its shape
-# sets the die's: the top is eight partitions wide and one partition and the
-# SRAM band high, and 1,585 sites by 333 rows (85.59 x 89.91 um) make the
-# die 5:1.
-export CORE_WIDTH = 85.59
-export CORE_HEIGHT = 89.91
+# Release 1.3 placed 3,663 um2 of cells, taps, port buffers and repair
+# included. At 59% that takes about 6,210 um2 of core. Its shape sets the
+# die's, since the top is eight partitions wide and one partition and the
+# SRAM band high: 1,456 sites by 292 rows (78.624 x 78.84 um) give 59.1% and
+# a top of 5.00:1.
+export CORE_WIDTH = 78.624
+export CORE_HEIGHT = 78.84
 export CORE_MARGIN = 1.08
 export UTILIZATION_TARGET = 58
 export UTILIZATION_TOLERANCE = 3
