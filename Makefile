@@ -233,7 +233,7 @@ check-spares:
 	@status=0; \
 	python3 scripts/check_spares.py --level iocb_port --report $(PORT_RESULTS)/reports/spares.txt \
 	  --def $(PORT_SPARES_DEF) $(SPARES_CHECKED) --table doc/spares_iocb_port.rst || status=1; \
-	python3 scripts/check_spares.py --level iocb --report $(TOP_RESULTS)/reports/spares.txt \
+	python3 scripts/check_spares.py --level iocb --report $(TOP_RESULTS)/reports/spares_final.txt \
 	  --def $(TOP_SPARES_DEF) $(SPARES_CHECKED) --table doc/spares_iocb.rst || status=1; \
 	exit $$status
 

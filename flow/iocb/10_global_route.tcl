@@ -98,6 +98,13 @@ estimate_parasitics -global_routing
 # long and put 45,000 buffers on them.
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
+
+# Spare cells that moved out of reach
+source $repo/flow/spares.tcl
+source $repo/flow/spares_add.tcl
+add_spares $build/reports/spares.txt $spare_cells $spare_flop $spare_tie $spare_radius \
+  $reports/spares_final.txt
+
 detailed_placement
 check_placement
 global_route -start_incremental
