@@ -248,6 +248,22 @@ picture:
 	  asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram7_64x256.lef) \
 	  build/iocb_port/views/iocb_port.lef
 
+# Global routing congestion of the partition as a picture, from the clock
+# tree stage's DEF that its global routing starts from, with its own layers
+# and adjustment (doc/congestion_iocb_port.png is generated). The open router
+# agrees with the layout's own on the partition (no overflow against 4 gcell
+# edges), but at the top it read 48,361 gcell edges over capacity against
+# 21, with the partitions drawn full, so the top has no picture.
+.PHONY: congestion-picture
+congestion-picture:
+	mkdir -p build/congestion
+	CONGESTION_LEFS="$(CELL_ABSTRACTS)" CONGESTION_DEF=build/iocb_port/8_cts.def \
+	  CONGESTION_LAYERS=M2-M5 CONGESTION_ADJUSTMENT=0.25 CONGESTION_ITERATIONS=50 \
+	  CONGESTION_PNG=doc/congestion_iocb_port.png CONGESTION_WIDTH=480 \
+	  QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$$(mktemp -d) \
+	  openroad -no_init -exit scripts/congestion_picture.tcl > build/congestion/iocb_port.log 2>&1
+	grep -A10 "GRT-0096" build/congestion/iocb_port.log | grep -E "^Total"
+
 # Cells of the routed top by origin (doc/top_cells.rst is generated). The
 # total is held to the count of placed cells in the top's last sign-off
 # report, which must come from the same layout.
@@ -341,13 +357,13 @@ check-flow:
 # floorplans, the views' check, the trunk and flat clock figures, flat
 # timing, the scan shift of every chain, the reset runs, the spare cell
 # check, the broken cases of these checks, the top's cell count, the view
-# arcs against flat timing and the power tables. Every step runs even when
-# one before it fails, and the target fails at the end, naming each step
-# that did. Its failures are the next work; signoff/pending lists what is
+# arcs against flat timing and the power tables. The partition's sign-off
+# run goes beside the top's layout, which needs only its views. Every step
+# runs even when one before it fails, and the target fails at the end,
+# naming each step that did. Its failures are the next work; signoff/pending lists what is
 # open. SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run.
 SIGNOFF_FLAGS ?=
 SIGNOFF_STEPS = \
-  "signoff run signoff/iocb_port.toml $(SIGNOFF_FLAGS) --out build/signoff/iocb_port" \
   "signoff run signoff/iocb.toml $(SIGNOFF_FLAGS) --out build/signoff/iocb" \
   "$(MAKE) --no-print-directory floorplan-check" \
   "$(MAKE) --no-print-directory check-views" \
@@ -362,12 +378,19 @@ SIGNOFF_STEPS = \
   "$(MAKE) --no-print-directory top-cells" \
   "$(MAKE) --no-print-directory view-arcs" \
   "$(MAKE) --no-print-directory power-tables"
+PORT_SIGNOFF_LOG = build/signoff_iocb_port.log
 signoff:
 	$(PORT_MAKE) route views
 	$(MAKE) --no-print-directory port-sdc-views-all
-	$(TOP_MAKE) route views
-	$(MAKE) --no-print-directory top-sdc-views-all
 	@failed=0; \
+	echo "signoff step: the partition's sign-off run, beside the top's layout (log in $(PORT_SIGNOFF_LOG))"; \
+	signoff run signoff/iocb_port.toml $(SIGNOFF_FLAGS) --out build/signoff/iocb_port \
+	  > $(PORT_SIGNOFF_LOG) 2>&1 & port_run=$$!; \
+	$(TOP_MAKE) route views && $(MAKE) --no-print-directory top-sdc-views-all; \
+	layout=$$?; \
+	wait $$port_run || { echo "signoff step failed: the partition's sign-off run"; failed=$$((failed + 1)); }; \
+	cat $(PORT_SIGNOFF_LOG); \
+	if [ $$layout -ne 0 ]; then echo "the top's layout failed"; exit 1; fi; \
 	for step in $(SIGNOFF_STEPS); do \
 	  echo "signoff step: $$step"; \
 	  if ! $$step; then \
