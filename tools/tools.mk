@@ -20,7 +20,8 @@ build/%/synth/synth.v: tools/synth.tcl constraints/%.func.sdc $(wildcard rtl/*.s
 
 # Layout stages of $(DESIGN), each a session that starts from the stage before
 define layout_stage
-$(RESULTS_DIR)/$(1).odb: $(3) flow/$(2).tcl flow/load.tcl flow/$(DESIGN).mk flow/spares.tcl flow/unloaded.tcl
+$(RESULTS_DIR)/$(1).odb: $(3) flow/$(2).tcl flow/load.tcl flow/$(DESIGN).mk flow/spares.tcl \
+  flow/spares_add.tcl flow/unloaded.tcl
 	mkdir -p $(RESULTS_DIR)/logs
 	$(LAYPNR) -log $(RESULTS_DIR)/logs/$(1).log flow/$(2).tcl
 endef
