@@ -231,7 +231,7 @@ TOP_SPARES_DEF ?= $(TOP_RESULTS)/12_final.def
 .PHONY: check-spares check-spares-broken
 check-spares:
 	@status=0; \
-	python3 scripts/check_spares.py --level iocb_port --report $(PORT_RESULTS)/reports/spares.txt \
+	python3 scripts/check_spares.py --level iocb_port --report $(PORT_RESULTS)/reports/spares_final.txt \
 	  --def $(PORT_SPARES_DEF) $(SPARES_CHECKED) --table doc/spares_iocb_port.rst || status=1; \
 	python3 scripts/check_spares.py --level iocb --report $(TOP_RESULTS)/reports/spares_final.txt \
 	  --def $(TOP_SPARES_DEF) $(SPARES_CHECKED) --table doc/spares_iocb.rst || status=1; \
@@ -239,7 +239,7 @@ check-spares:
 
 check-spares-broken:
 	python3 tests/cases/spares_broken.py --out build/spares_broken --level iocb_port \
-	  --report $(PORT_RESULTS)/reports/spares.txt --def $(PORT_SPARES_DEF) $(SPARES_CHECKED)
+	  --report $(PORT_RESULTS)/reports/spares_final.txt --def $(PORT_SPARES_DEF) $(SPARES_CHECKED)
 
 # Layout picture of the routed top for the README (doc/layout.png is generated)
 picture:

@@ -14,6 +14,13 @@ global_route -congestion_report_file $reports/congestion.rpt -verbose
 estimate_parasitics -global_routing
 repair_timing -setup
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+
+# Spare cells that moved out of reach
+source flow/spares.tcl
+source flow/spares_add.tcl
+add_spares $reports/spares.txt $::env(SPARE_CELLS) $::env(SPARE_FLOP) $::env(SPARE_TIE) \
+  $::env(SPARE_RADIUS) $reports/spares_final.txt
+
 detailed_placement
 check_placement
 global_route -start_incremental
