@@ -23,7 +23,7 @@ set partition_to_sram 4.32
 set above_sram 2.16
 
 # Macro placement (um)
-set sram_pin_channel 21.6
+set sram_pin_channel 25.92
 
 # Pin placement
 set pin_layers {M5 M7}
