@@ -439,3 +439,94 @@ through that change, each with its fix and the run that covers it.
      - ``scripts/clock_report.tcl``, flat, with sign-off's parasitics
        (84.4 ps of skew, gates at 172.3 to 179.3 ps)
      - run in release 1.3's release run, passes
+
+Outline change (release 1.4)
+----------------------------
+
+Release 1.4 derives the partition's outline again at about 59% of release
+1.3's placed cells and the top's die from it at 5:1. One reviewer with no
+part in the change was given the requirements and the changed
+specification and floorplan, and worked pin density, the pair channels,
+the trunk distances, the drop on the new grid and the edge band through
+it. The cases that it showed are below. It found that the partition's
+pins fit (439 north pins take 55% of the M5 slots), that the pair channel
+keeps its width and its rows (about 195 um2 of cells on 886 um2), that the
+trunk's longest run shortens from 157 to 150 um (about 174 ps to the
+worst gate by its estimate), and that the formulas give 5.00:1 and die
+areas under both goals.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 27 22 8
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - OR-1
+     - The floorplan said that the CHI column's 528 pins alternate between
+       M5 and M7 on every second track. Strictly alternating, the 264 M7
+       pins need 33.8 um of edge at 0.128 um, against a column of 30.0 um.
+     - low
+     - None in the layout: the pin placer merges both layers' slots by
+       position (546 in the column) and spreads the pins over them. The
+       floorplan now says so.
+     - the top's pin stage, which stops when a group does not fit, and
+       sign-off's routing and DRC checks
+     - run on both 1.4 working builds: every pin placed
+   * - OR-2
+     - Odd partitions are mirrored, so their south AXI pins run in the
+       reverse of the order file's stream order, and the 218 wires of each
+       odd stream cross in the 5.4 um between the die edge and the
+       partition, where about 190 tracks are free without M2.
+     - medium
+     - None: the media hub's order stays as it is (clock, AW, W, B in
+       every stream), as it has since release 1.0. The crossing is judged
+       by the top's global and detailed routing in the south strip.
+     - the top's global route (overflow and picture) and its detailed
+       route
+     - run on both 1.4 working builds: the south strip routes with no marker
+   * - OR-3
+     - 3,663 um2 on a core of 6,198.7 um2 is 59.1% against the 58% stated,
+       and the routed partition is higher still.
+     - medium
+     - Kept. The target is held at placement (58% with 3 points of
+       tolerance in ``scripts/check_floorplan.py``), and the core is sized
+       for 59% so that a placement that moves the cells by 1% stays
+       between 58% and 60%. The first placement read 58.9%. A 58.1%
+       outline would have put a placement 1% smaller under 58%.
+     - the floorplan check on the placed partition in CI
+     - run: 58.9% placed, CI passes
+   * - OR-4
+     - The plan did not state the partition's edge band. On the shorter
+       north edge the band is 169.8 um2, so 101.9 um2 at 60%, and the 439
+       port buffers with one flop for each of the 265 line store pins take
+       109 um2.
+     - medium
+     - The floorplan now states the band. The port buffers go in ahead of
+       global placement, which keeps the band at half density and moves
+       the facing flops out of it where they do not fit.
+     - the floorplan check at detailed placement, in CI (48% of the north
+       band in the first 1.4 placement)
+     - run: 48% of the north band, CI passes
+   * - OR-5
+     - The floorplan's utilization section and one sentence of the
+       specification still gave release 1.3's outline and areas.
+     - low
+     - Written again from the 1.4 placed and routed layouts.
+     - documents
+     - done
+   * - OR-6
+     - The same power on a smaller die raises the current density by 16%
+       at the top and 24% in the partition, and 140.94 um of die height
+       holds three rows of 16 um bump pads 43.2 um apart where 152.01 um
+       held four. The plan gave no drop figure after the tree.
+     - medium
+     - The early estimate at placement and sign-off's ir check at both
+       levels on the 1.4 layouts, with the bump map derived again from the
+       routed grid.
+     - ``make timing`` at the top (early estimate), sign-off's ir check at
+       both levels
+     - early estimate run (1.80 and 2.02%); the partition's ir check passes (0.09%); the top's not yet run

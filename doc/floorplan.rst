@@ -31,13 +31,14 @@ adds 1.08 um on each side. The 0.216 um at each row end lets ``place_macro``
 move a partition by up to a track to bring its pins onto the routing grid.
 
 The CHI column is as wide as its pins need, and at least 25 um. Its 528 pins
-alternate between M5 and M7, each on every second track of its layer (0.096 and
-0.128 um), which is about 18 pins per micron of edge, so the column is 30 um.
+take the slots of M5 and M7 merged by position, each layer's on every second
+track (0.096 and 0.128 um), which is about 18 pins per micron of edge, so the
+column is 30 um and its 546 slots hold 312 M5 and 234 M7 pins at most.
 
 ==========================  ================  ===================================
 item                        size (um)         from
 ==========================  ================  ===================================
-partition                   87.75 x 92.07     the partition's abstract
+partition                   80.784 x 81.0     the partition's abstract
 SRAM                        33.25 x 46.8      the kit's LEF
 plain channel               4.32              two keep-outs of 2.16
 CHI column                  30.024            528 pins at 18 a micron
@@ -47,21 +48,39 @@ partition to SRAM           4.32              routing room for the partition's
                                               north pins
 SRAM band                   53.46             SRAM, 4.32 below, 2.16 above,
                                               rounding
-core                        758.376 x 149.85  sum of the above
-die                         760.536 x 152.01  core plus 1.08 a side
+core                        702.648 x 138.78  sum of the above
+die                         704.808 x 140.94  core plus 1.08 a side
 ==========================  ================  ===================================
 
 The height is fixed by the partition and the SRAM, and the width by the
-partition row, so the ratio follows the partition's shape. A partition core of
-81.4 x 94.5 um gave 4.64:1. The same core area laid out as 85.59 x 89.91 um
-(``flow/iocb_port.mk``) gives 760.5 x 152.0 um, which is 5.00:1 and is the
-outline fixed at RTL freeze.
+partition row, so the ratio follows the partition's shape. With a partition
+die of width w and height h (its core plus 1.08 um a side), the die is
+8w + 58.54 um wide and h + 59.76 um high before rounding, so 5:1 asks for
+8w = 5h + 240.26 um. The partition's core is then sized to its placed
+cells. The outline fixed at RTL freeze had a core of 85.59 x 89.91 um for
+about 4,450 um2 of placed cells at 58%, and a die of 760.5 x 152.0 um.
+
+Release 1.4 derived it again, because release 1.3's bank gates took the
+enable multiplexers out of the partition and its placed cells fell to
+3,663 um2 (47.6% of that core). At 59% they need 6,210 um2 of core. Solving
+the two conditions gives a core of about 78.6 x 79.0 um, and on whole sites
+and rows 1,456 sites by 292 rows (78.624 x 78.84 um, ``flow/iocb_port.mk``)
+give 59.1% and a top of 704.808 x 140.94 um, which is 5.00:1 (99,336 um2).
+The first placement on that outline placed 3,651 um2 of cells, which is
+58.9% (``runs/release_1_4.rst``), so the core was not derived a third time.
+
+=========  ==============  ===============  =================  ========
+release    partition core  partition die    top die            ratio
+=========  ==============  ===============  =================  ========
+1.0-1.3    85.59 x 89.91   87.75 x 92.07    760.536 x 152.01   5.00:1
+1.4        78.624 x 78.84  80.784 x 81.0    704.808 x 140.94   5.00:1
+=========  ==============  ===============  =================  ========
 
 Partition row
 -------------
 
 Partitions stand at the top of the south strip (y = 5.4 um), 4.32 um apart,
-with the CHI column between x = 365.3 and 395.3 um. Even partitions stand in R0
+with the CHI column between x = 337.4 and 367.4 um. Even partitions stand in R0
 and odd ones are mirrored (MY). A partition's line store pins fill the east
 half of its north edge, so mirroring puts the line store pins of both
 partitions of a pair next to their SRAMs' shared pin channel. With every
@@ -78,12 +97,25 @@ Every partition has 439 pins on its north edge. Wires from the ones under an
 SRAM must turn before they reach it, so the band starts 4.32 um above the row.
 With 2.16 um the router's estimate put 14% of the die over capacity, worst at
 the partitions' north edges, and with 4.32 um it expects the design to route.
+On release 1.4's edge of 80.8 um the 439 pins take 55% of the M5 slots
+between the end margins (every second track).
+
+Inside the partition a band 2.16 um deep along each pin edge holds the port
+buffers and the flops that face the ports. Global placement keeps it at
+half density, and ``scripts/check_floorplan.py`` allows 10 points more for
+the scan ports' buffers and the repair that follows, so at most 60% of the
+band is cells after detailed placement. Up to release 1.3 the port buffers
+went in after global placement, straight beside their pins, and took the
+north band from 44% to 62%. From release 1.4 they go in ahead of it
+(``flow/global_place.tcl``), so the placer spreads them with the flops, and
+the band holds 48% after detailed placement. CI checks the band at that
+stage.
 
 SRAM band
 ---------
 
 The SRAMs are not turned (see the specification, Floorplan). Streams 2p and
-2p+1 form a pair whose pin edges face one 21.6 um channel centred over the
+2p+1 form a pair whose pin edges face one 25.92 um channel centred over the
 plain channel between their partitions. The even SRAM is mirrored (MY), so its
 pins face east, and the odd one stays in R0 with its pins facing west. Each
 SRAM then sits over the inner end of its own partition, as in this example for
@@ -91,18 +123,23 @@ stream 0 and 1:
 
 .. code-block:: text
 
-   u_ram0 (MY)   47.16 to  80.41    pins on its east edge
-   pin channel   80.41 to 102.01    17.3 um of rows after the keep-outs
-   u_ram1 (R0)  102.01 to 135.26    pins on its west edge
+   u_ram0 (MY)   38.04 to  71.29    pins on its east edge
+   pin channel   71.29 to  97.21    21.6 um of rows after the keep-outs
+   u_ram1 (R0)   97.21 to 130.46    pins on its west edge
 
 The channel holds the read registers and the row write logic of both SRAMs,
 and the partitions' row write wires come up into it. The router reached every
 pin of a mirrored pair with 8 um between the pin edges (SRAM pin access
 trial, in the run records). At 12.96 um the router's estimate put the
 channels at 162% of capacity once the partitions' wires came in, so the
-channel is 21.6 um.
+channel was 21.6 um up to release 1.3. On release 1.4's narrower partitions
+more of each partition's line store pins lie under its SRAM, and the first
+1.4 layout left 63 routing markers at the lower corners of u_ram2 after the
+routed ECO. In a trial on that placement a channel of 25.92 um took the
+global router's overflow from 21 gcell edges to 2 (``runs/release_1_4.rst``),
+so the channel is 25.92 um from release 1.4 on.
 
-Between u_ram3 and u_ram4 the band has about 122 um free over the CHI column
+Between u_ram3 and u_ram4 the band has about 103 um free over the CHI column
 and the inner ends of partitions 3 and 4. The placer puts the register file
 and the configuration copy there and the tracker in the CHI column below, and
 the read collection runs along the band towards them.
@@ -123,15 +160,18 @@ enables and the top's own chains (32 to 39) on either side, 0.384 um apart.
 Pins on a horizontal edge must be on vertical layers, and they use M5 and M7.
 A layer never has pins on two neighbouring tracks.
 
-The partition's signal pins stand where release 1.3's abstract has them.
-``flow/iocb_port_pins.place`` gives each one's edge, layer and position, and
-``flow/port_pins.py`` wrote it from that abstract; the floorplan checks that
-every port has a row and that its edge is the one that ``flow/iocb_port.mk``
-gives its group. Up to release 1.3 the pin placer put them from the netlist,
-so 1.3's netlist moved 654 of them against release 1.2's abstract, and the
-top's stream pins with them by up to 4.224 um, in the same order
-(``runs/release_1_3.rst``, Partition pins). The file keeps a later netlist
-from moving them again.
+The partition's signal pins keep the order and the layers of release 1.3's
+abstract. ``flow/iocb_port_pins.place`` gives each one's edge, layer and
+position, and ``flow/port_pins.py`` wrote it from that abstract, moved onto
+release 1.4's narrower edge: each position is scaled between 2 um end
+margins, put on every second M5 track (0.096 um) and pushed along where two
+pins would come closer than that. No pin moved more than 0.34 um from its
+scaled place. The floorplan checks that every port has a row and that its
+edge is the one that ``flow/iocb_port.mk`` gives its group. Up to release
+1.3 the pin placer put them from the netlist, so 1.3's netlist moved 654 of
+them against release 1.2's abstract, and the top's stream pins with them by
+up to 4.224 um, in the same order (``runs/release_1_3.rst``, Partition
+pins). The file keeps a later netlist from moving them again.
 
 Power grid
 ----------
@@ -184,19 +224,18 @@ measures both on the placed layouts (``make floorplan-check``).
 =============  ============  ============  ============  ===========
 level          area (um2)    cells (um2)   macros (um2)  utilization
 =============  ============  ============  ============  ===========
-partition      7,695 (core)  4,506         none          58.6%
-top            49,010        5,983         12,449        37.6%
+partition      6,199 (core)  3,651         none          58.9%
+top            45,165        6,082         12,449        41.0%
 =============  ============  ============  ============  ===========
 
-The top misses its 52% target. With unturned SRAMs the band is 53 um high, and
-it runs the full length of the partition row, which the partitions fix at
-758 um. The top's own area is then the die's 115,610 um2 less eight
-partitions of 8,079 um2, or 49,010 um2, while its SRAMs (12,449 um2) and its
-placed cells (about 6,000 um2) take about 18,400 um2. At 52% they would need
-an own area of about 35,400 um2, which along the 758 um row means a band about
-18 um lower. Turned SRAMs would lower it by about 14 um and lift the top to
-about 48%, still short. The specification keeps them unturned, so the miss
-stands with this reason. The figures above are from the placed layouts of the
-release run. After routing, with the clock trees, hold buffers and the slew
-ECO, the top's cells take 6,172 um2 (38.0%) and the partition's 4,697 um2
-(61%).
+The top misses its 52% target. With unturned SRAMs the band is 53 um high,
+and it runs the full length of the partition row, which the partitions fix
+at 702.6 um of core. The top's own area is then the core's 97,514 um2 less
+eight partitions of 6,543.5 um2, or 45,165 um2, while its SRAMs (12,449 um2)
+and its placed cells (about 6,100 um2) take about 18,500 um2. At 52% they
+would need an own area of about 35,600 um2, which along the row means a band
+about 13.6 um lower. Turned SRAMs would lower it by about 14 um, but the
+specification keeps them unturned, so the miss stands with this reason.
+The figures above are from the first placed layouts on release 1.4's
+outline (``runs/release_1_4.rst``). Release 1.3's outline gave 47.6% in the
+partition and 37.5% at the top.

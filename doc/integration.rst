@@ -2,7 +2,7 @@ Integration notes
 =================
 
 ``iocb`` is Pauillac-IOCB hardened as one block of 760.536 x 152.010 um in
-ASAP7. It holds eight copies of the port partition ``iocb_port`` (``u_port0``
+ASAP7 (release 1.3; release 1.4, in work, is 704.808 x 140.940 um). It holds eight copies of the port partition ``iocb_port`` (``u_port0``
 to ``u_port7``) in a row along the south edge, eight ``fakeram7_64x256`` SRAMs
 in a band above them, the deadline commit scheduler and the CHI request node.
 The SoC carries two copies, one on the camera side and one on the display
@@ -126,7 +126,8 @@ edge   group, west to east   pins         ports, west to east
 south  ``strm0``-``strm3``   218 each     ``clk_strmn``, then the stream's AW, W
                                           and B channels, bits in ascending order
 south  ``chi``               528          the CHI port, under the CHI column
-                                          (x = 365.3 to 395.3 um)
+                                          (x = 365.3 to 395.3 um; 337.4 to
+                                          367.4 um in release 1.4)
 south  ``strm4``-``strm7``   218 each     as streams 0 to 3
 north  ``strm0``-``strm3``   9 each       the partition's ``scan_in`` (four),
                                           ``rst_strmn_n``, its ``scan_out`` (four)
@@ -745,6 +746,21 @@ The top's own cells miss their target by 0.036 mW, which is listed
 (README). The workload reads only SRAMs 0 to 3 (``runs/release_1_3.rst``),
 so with every stream active the SRAMs' Liberty power and the read data
 gathering draw more than the table gives.
+
+Release 1.4 for the SoC
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 is in work and not yet a release (README). It keeps the ports,
+the pin order, the layers and the supply pins of release 1.3 on a smaller
+die, 704.808 x 140.940 um (99,336 um2) against 760.536 x 152.010 um. Every
+pin keeps its edge, layer and place in the order, and every position moves:
+the partition is 80.784 um wide against 87.75 um, each stream's pins stand
+under its partition's AXI pins, the CHI pins under the CHI column at
+x = 337.4 to 367.4 um, and the north edge's control pins around
+``clk_core`` at the die's new centre. The SoC takes the new top LEF and
+Liberty views, and the bump plan below is derived again from the new grid
+once the release is made. The power figures of release 1.4 will be given
+here from its release run.
 
 Known limitations
 -----------------

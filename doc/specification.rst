@@ -561,10 +561,14 @@ Groups are placed right after global placement (``flow/spares.tcl``). Each
 new group goes on the region cell that lies farthest from every group placed
 so far, until every region cell has a group within 20 um. The detailed placer
 then moves cells by a few microns, and ``make check-spares`` holds the final
-layout to 25 um. A hexagonal cover of radius 20 um serves about 1,040 um2 a
+layout to 25 um. At the top the tree, the repairs and the legalizer move
+cells further, and in release 1.3 a repair buffer of the scheduler's region
+ended 25.3 um from its group. So once the repair on the global routes is
+done, every region cell that now stands more than 20 um from all groups gets
+a group of its own, farthest first (``flow/spares_add.tcl``). A hexagonal cover of radius 20 um serves about 1,040 um2 a
 group, so the partition's regions, which fill nearly its whole core of
-7,695 um2, need at least eight. The farthest-first rule starts at the edges
-and takes 13 on release 1.3's layout. At the top the scheduler's head and
+6,199 um2 (release 1.4), need at least six. The farthest-first rule starts
+at the edges and took 13 on release 1.3's layout. At the top the scheduler's head and
 candidate registers stand by each partition's line pins, so its region runs
 the length of the band, and it takes 37 of the 69 groups.
 
@@ -600,6 +604,16 @@ cells and 6,052 registers for the top with the partition as a black box. Each
 line removed would take about 200 cells and 55 registers from a partition,
 which is already below the 26,000 cells planned, so ``LINES`` stays at 32, the
 largest value allowed.
+
+The outline was derived from the placed cells at RTL freeze and again for
+release 1.4 (RTL freeze, ``doc/floorplan.rst``):
+
+=================  =======================  ==================  ===================
+outline            partition placed cells   partition die (um)  top die (um)
+=================  =======================  ==================  ===================
+at RTL freeze      about 4,450 um2          87.75 x 92.07       760.536 x 152.010
+release 1.4        3,663 um2 (release 1.3)  80.784 x 81.0       704.808 x 140.94
+=================  =======================  ==================  ===================
 
 The routed top holds 38,802 cells by sign-off's count, which leaves out taps,
 end caps, fill and macros, against 26,219 synthesized and about 15,000 planned
@@ -654,25 +668,33 @@ its commit message and in a record under ``runs/``. The changes since are
 revision B (b5162c7, Revisions) and release 1.3's bank gates (1bb1a91,
 a9bc1d6 and 16d687f, recorded in ``runs/release_1_3.rst``).
 
-==============================  ==================================================
-item                            at freeze
-==============================  ==================================================
-``LINES``                       32
-partition, synthesized          22,086 cells, 7,095 registers, 3,725 um2
-top, synthesized                26,091 cells, 6,284 registers (partition as a
-                                black box, SRAMs by their views)
-partition outline               core 85.59 x 89.91 um (1,585 sites by 333 rows),
-                                die 87.75 x 92.07 um
-top outline                     die 760.536 x 152.010 um (115,609 um2), 5.00:1
-==============================  ==================================================
+==============================  =====================================  ====================================
+item                            at freeze                              release 1.4
+==============================  =====================================  ====================================
+``LINES``                       32                                     32
+partition, synthesized          22,086 cells, 7,095 registers,         unchanged since release 1.3
+                                3,725 um2
+top, synthesized                26,091 cells, 6,284 registers          unchanged since release 1.3
+                                (partition as a black box, SRAMs by
+                                their views)
+partition placed cells          about 4,450 um2 (estimate)             3,663 um2 in release 1.3
+partition outline               core 85.59 x 89.91 um (1,585 sites by  core 78.624 x 78.84 um (1,456 sites
+                                333 rows), die 87.75 x 92.07 um        by 292 rows), die 80.784 x 81.0 um
+top outline                     die 760.536 x 152.010 um               die 704.808 x 140.94 um
+                                (115,609 um2), 5.00:1                  (99,336 um2), 5.00:1
+==============================  =====================================  ====================================
 
 The partition's core is its placed cells at 58%. Synthesis gives 3,725 um2,
 and scan flops, taps, port buffers and repair bring the placed cells to about
-4,450 um2, so the core takes 7,690 um2. The top then follows from the partition
+4,450 um2, so the core takes 7,690 um2. Release 1.4 is a derivative on a
+smaller outline with the same RTL, ports, pin order and targets. Release
+1.3's bank gates had taken the partition's placed cells down to 3,663 um2,
+and at 59% they need about 6,210 um2 of core, shaped again so that the top
+stays at 5:1. The top then follows from the partition
 and the SRAM. Its width is eight partitions, six 4.32 um channels and the CHI
 column, and its height a partition, the SRAM band and the strips around them
 (``doc/floorplan.rst``). We chose the partition's shape so that the die comes
-out at 5:1 with the same core area. The top's own area (the die less the
+out at 5:1 for that core area, at freeze and again in release 1.4. The top's own area (the die less the
 partitions) holds its cells and SRAMs at well under 52%, because the SRAMs are
 not turned (see Floorplan), and that miss is listed.
 

@@ -42,10 +42,17 @@ top, 1.2's partition pins  route      -1.6    -2    +8.5     n/a       0    7,03
 release 1.3, partition     signed     +22.3   0     +8.7     0         0    3,936      ``release_1_3.rst``
 release 1.3, top           signed     +57.3   0     +8.6     n/a       0    5,703      ``release_1_3.rst``
 top, read rows kept        final      +69.0   0     +5.2     n/a       0    5,697      ``release_1_3.rst``
+port, 1.4 outline          signed     +15.1   0     +9.1     4         0    3,909      ``release_1_4.rst``
+top, 1.4 first build       final      +87.1   0     +7.1     21        63   6,218      ``release_1_4.rst``
+port, 1.4 added spares     signed     +15.0   0     +9.1     4         0    3,914      ``release_1_4.rst``
+top, 1.4 second build      route      +95.3   0     -14.6    20        0    6,177      ``release_1_4.rst``
 =========================  =========  ======  ====  =======  ========  ===  =========  ==============================
 
 From the partition's corner clock pin on, overflow is the global router's
-last count in tracks, which detailed routing then cleared. The first release
+last count in tracks, which detailed routing then cleared. The 1.4 top rows
+give the flow's own slack (the final stage's report, and after detailed
+routing for the second build), the router's markers after the routed ECO
+(first build) or after detailed routing (second), and cells by origin. The first release
 run failed only the top's slew check (``release_1_0.rst``), and the top with
 double-spaced trunk wires failed only ``levels``, which read a partition
 report that was then out of date.
