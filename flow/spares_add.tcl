@@ -5,7 +5,10 @@
 # repair buffer of the scheduler's region ended 25.3 um from its group. This
 # takes the region cells that the first report lists, and where one is now
 # farther than the radius from every group, the farthest such cell gets a
-# new group of its region, until none is left. The report that it writes
+# new group of its region, until none is left. A new group's flop takes the
+# clock pin net of the nearest register of its region, a leaf of the tree
+# that is already built. On the first group's net, a leaf far away, such a
+# flop read 1,550 ps of clock slew at the top. The report that it writes
 # holds the first groups, the added ones and the region cells.
 
 proc add_spares {report cells flop_master tie_master radius_um out} {
@@ -58,11 +61,15 @@ proc add_spares {report cells flop_master tie_master radius_um out} {
 
   # Region cells still in the layout, and their distance to the nearest group
   set points {}
+  set registers {}
   foreach entry $region_cells {
     lassign $entry key name
     set inst [$block findInst $key]
     if {$inst eq "NULL"} continue
     lassign [spare_center $inst] x y
+    if {[spare_is_register $inst] && [[$inst findITerm CLK] getNet] ne "NULL"} {
+      lappend registers [list $name $x $y [[$inst findITerm CLK] getNet]]
+    }
     set nearest inf
     foreach centre $centres {
       set nearest [expr {min($nearest, hypot($x - [lindex $centre 0], $y - [lindex $centre 1]))}]
@@ -111,6 +118,16 @@ proc add_spares {report cells flop_master tie_master radius_um out} {
     set left [expr {max([$core xMin], min($x - $width / 2, [$core xMax] - $width))}]
     set row_y [expr {max([$core yMin], min($y, [$core yMax] - [$tie getHeight]))}]
     set prefix spare_${name}_$number
+    set clock [dict get $clocks $name]
+    set nearest inf
+    foreach register $registers {
+      lassign $register register_region register_x register_y register_net
+      set d [expr {hypot($register_x - $x, $register_y - $y)}]
+      if {$register_region eq $name && $d < $nearest} {
+        set nearest $d
+        set clock $register_net
+      }
+    }
     set tie_net [odb::dbNet_create $block ${prefix}_low]
     set index 0
     foreach master $masters {
@@ -124,7 +141,7 @@ proc add_spares {report cells flop_master tie_master radius_um out} {
         if {[$iterm isInputSignal] && $pin ne "CLK"} {
           $iterm connect $tie_net
         } elseif {$pin eq "CLK"} {
-          $iterm connect [dict get $clocks $name]
+          $iterm connect $clock
         } elseif {$master eq $tie && [$iterm isOutputSignal]} {
           $iterm connect $tie_net
         }
