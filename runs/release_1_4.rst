@@ -186,14 +186,31 @@ over capacity with the tightest area over u_ram2 (122%), so the wider
 channel did not repeat the trial's 2 on the new partition views. Detailed
 routing ended with no violations, with 6,177 um2 of top cells before the
 ECO and the flow's own hold check at -14.6 ps there (+8.9 ps in the first
-build). Its global routing stage already ended at -20.2 ps of hold (+9.9 ps
-in the first build). The routed ECO found 436 nets over 80% of the slew limit in its first
-round, and its routing calls closed more often than in the first build (9
+build). The routed ECO found 436 nets over 80% of the slew limit in its
+first round, and its routing calls closed more often than in the first build (9
 of them left violations). After its clock slew rounds the hold check read
 -100.6 ps with the partitions' allowance, against -6.4 ps in the first
 build and +8.9 ps in release 1.3, and the hold repair routed 1,341 nets
-again. Its cause was not traced. Its sign-off run was started once the layout
-was written, and its result is not part of this record.
+again. The global routing stage had already ended at -20.2 ps of hold (+9.9 ps
+in the first build), and its slew report gave the cause::
+
+  spare_store_70_9_dffhqnx1/CLK         320.00 1550.05 -1230.05 (VIOLATED)
+  spare_sched_69_9_dffhqnx1/CLK         320.00  941.95 -621.95 (VIOLATED)
+
+The groups added after that stage's repair had their flops on the clock pin
+net of their region's first group, which after the tree is a single leaf
+that can stand far from them, so the leaf's other registers came late and the
+ECO's clock slew rounds and hold repair worked around them. The build was
+stopped in its routed ECO. The added flops now take the leaf of the nearest
+register of their region (a90f281), and the third build starts from there.
+
+Third working build
+~~~~~~~~~~~~~~~~~~~
+
+The partition was routed again with the mended groups (no slew violation,
+the spare check passes, setup +15.8 ps and hold +9.2 ps on the flow's
+reports), and its sign-off run and the top's layout from synthesis were
+started side by side. Neither had ended when this record was written.
 
 What failed on the way
 ----------------------
