@@ -92,20 +92,22 @@ cell is 19.5 um from a group, and one at the top. On release 1.3's final top
 the same step adds two groups, one of them for ``rebuffer4080``, the cell
 that failed release 1.3's check.
 
-The partition's second layout, with those groups, signed off in its
-working build with the record compared (SIGNOFF PASS, 27 checks; a whole
-run with ``--record`` at 2358461, the record in 5995208):
+The partition's layout with those groups, their flops on the nearest
+register's clock leaf (below), signed off in its working build (SIGNOFF
+PASS, 27 checks, a whole run with ``--record`` at a90f281, the record in the
+commit after it). The layout before that mend, at 2358461, had passed with
+the record compared, at 3.241 mW and the same area.
 
 ==============================  ==============  ==============
 partition (sign-off, TT power)  release 1.3     1.4 working
 ==============================  ==============  ==============
 die (um2)                       8,079.2         6,543.5
 utilization at placement        47.6%           58.9%
-power (mW)                      3.326           3.241
-  registers / clock / logic     1.895 / 0.899   1.900 / 0.816
+power (mW)                      3.326           3.234
+  registers / clock / logic     1.895 / 0.899   1.896 / 0.812
                                 / 0.532         / 0.526
 cell area, routed (um2)         3,936           3,914
-setup / hold (ps)               +22.3 / +8.7    +15.0 / +9.1
+setup / hold (ps)               +22.3 / +8.7    +15.0 / +9.0
 static drop                     0.09%           0.09%
 clk_core latency at SS (ps)     224.1           201.4
 ==============================  ==============  ==============
@@ -210,7 +212,14 @@ Third working build
 The partition was routed again with the mended groups (no slew violation,
 the spare check passes, setup +15.8 ps and hold +9.2 ps on the flow's
 reports), and its sign-off run and the top's layout from synthesis were
-started side by side. Neither had ended when this record was written.
+started side by side. The partition signed off again (SIGNOFF PASS, 27
+checks, power 3.234 mW, cell area 3,914 um2, setup +15.0 ps, hold +9.0 ps,
+drop 0.09%), and its record was renewed. The top's global routing left 14
+gcell edges over capacity with +100.2 ps of setup and +10.0 ps of hold on
+the flow's estimate, and no added spare flop over the slew limit.
+Detailed routing ended with no violations, at +103.8 ps and +8.9 ps, with
+6,026 um2 of top cells before the ECO (5,703 um2 in release 1.3's final
+layout). The routed ECO had not ended when this record was written.
 
 What failed on the way
 ----------------------

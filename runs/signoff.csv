@@ -21,11 +21,11 @@ iocb_port,core_area_um2,6198.72
 iocb_port,die_area_um2,6543.5
 iocb_port,excepted_endpoints,764
 iocb_port,exceptions,16
-iocb_port,hold_slack_ns,0.009073
+iocb_port,hold_slack_ns,0.009049
 iocb_port,max_delays_ns,1.111
 iocb_port,period_ns,1.111
-iocb_port,power_mw,3.24139
-iocb_port,setup_slack_ns,0.015024
+iocb_port,power_mw,3.23373
+iocb_port,setup_slack_ns,0.015047
 iocb_port,synth_cells,15063
 iocb_port,timed_endpoints,29276
-iocb_port,wire_length_um,135978
+iocb_port,wire_length_um,135897
