@@ -46,6 +46,8 @@ port, 1.4 outline          signed     +15.1   0     +9.1     4         0    3,90
 top, 1.4 first build       final      +87.1   0     +7.1     21        63   6,218      ``release_1_4.rst``
 port, 1.4 added spares     signed     +15.0   0     +9.1     4         0    3,914      ``release_1_4.rst``
 top, 1.4 second build      route      +95.3   0     -14.6    20        0    6,177      ``release_1_4.rst``
+port, 1.4 spare clocks     signed     +15.0   0     +9.0     4         0    3,914      ``release_1_4.rst``
+top, 1.4 third build       route      +103.8  0     +8.9     14        0    6,026      ``release_1_4.rst``
 =========================  =========  ======  ====  =======  ========  ===  =========  ==============================
 
 From the partition's corner clock pin on, overflow is the global router's
