@@ -79,8 +79,8 @@ fill, with none of the die over 100%; release 1.3's was 109% and 2.1%. The
 open router, run on the same placement for the picture
 (``doc/congestion_iocb_port.png``, ``make congestion-picture``), found no
 overflow. The north band and the pins above it are orange in the picture,
-60% to 80% of capacity, and the busiest part of the block is the FIFO in
-the west half. Detailed routing ended with no violations.
+60% to 80% of capacity, and the busiest part of the block is a region in
+the west half, at 80% to 100%. Detailed routing ended with no violations.
 
 The spare check then failed on the partition: the merge region's
 ``_20141_`` stood 25.4 um from its nearest group against 25 um. Cells keep
@@ -88,14 +88,15 @@ moving after the groups are placed, in the tree and the repairs. Both
 levels now add groups once the repair on the global routes is done, for
 every region cell that stands more than 20 um from all groups
 (``flow/spares_add.tcl``): four in the partition, after which the farthest
-cell is 19.5 um from a group, and one at the top. On release 1.3's final top
+cell is 19.5 um from a group, and one to three at the top in the 1.4
+builds. On release 1.3's final top
 the same step adds two groups, one of them for ``rebuffer4080``, the cell
 that failed release 1.3's check.
 
 The partition's layout with those groups, their flops on the nearest
 register's clock leaf (below), signed off in its working build (SIGNOFF
-PASS, 27 checks, a whole run with ``--record`` at a90f281, the record in the
-commit after it). The layout before that mend, at 2358461, had passed with
+PASS, 27 checks, a whole run with ``--record`` at a90f281, the record in
+f4c2fe6). The layout before that mend, at 2358461, had passed with
 the record compared, at 3.241 mW and the same area.
 
 ==============================  ==============  ==============
@@ -189,8 +190,8 @@ channel did not repeat the trial's 2 on the new partition views. Detailed
 routing ended with no violations, with 6,177 um2 of top cells before the
 ECO and the flow's own hold check at -14.6 ps there (+8.9 ps in the first
 build). The routed ECO found 436 nets over 80% of the slew limit in its
-first round, and its routing calls closed more often than in the first build (9
-of them left violations). After its clock slew rounds the hold check read
+first round, and its routing calls closed more often than in the first
+build (at least 9 of them left violations). After its clock slew rounds the hold check read
 -100.6 ps with the partitions' allowance, against -6.4 ps in the first
 build and +8.9 ps in release 1.3, and the hold repair routed 1,341 nets
 again. The global routing stage had already ended at -20.2 ps of hold (+9.9 ps
@@ -219,7 +220,9 @@ gcell edges over capacity with +100.2 ps of setup and +10.0 ps of hold on
 the flow's estimate, and no added spare flop over the slew limit.
 Detailed routing ended with no violations, at +103.8 ps and +8.9 ps, with
 6,026 um2 of top cells before the ECO (5,703 um2 in release 1.3's final
-layout). The routed ECO had not ended when this record was written.
+layout). Its tree stage again took the buffer removal back, with sizing
+at +27 ps, and 10,580 of the placer's repair buffers stayed. The routed ECO
+had not ended when this record was written.
 
 What failed on the way
 ----------------------
