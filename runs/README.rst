@@ -47,14 +47,15 @@ top, 1.4 first build       final      +87.1   0     +7.1     21        63   6,21
 port, 1.4 added spares     signed     +15.0   0     +9.1     4         0    3,914      ``release_1_4.rst``
 top, 1.4 second build      route      +95.3   0     -14.6    20        0    6,177      ``release_1_4.rst``
 port, 1.4 spare clocks     signed     +15.0   0     +9.0     4         0    3,914      ``release_1_4.rst``
-top, 1.4 third build       route      +103.8  0     +8.9     14        0    6,026      ``release_1_4.rst``
+top, 1.4 third build       final      +103.8  0     +2.9     14        0    6,100      ``release_1_4.rst``
 =========================  =========  ======  ====  =======  ========  ===  =========  ==============================
 
 From the partition's corner clock pin on, overflow is the global router's
 last count in tracks, which detailed routing then cleared. The 1.4 top rows
-give the flow's own slack (the final stage's report, and after detailed
-routing for the second build), the router's markers after the routed ECO
-(first build) or after detailed routing (second), and cells by origin. The first release
+give the flow's own slack (the final stage's report for the first build,
+after detailed routing for the second, and the routed ECO's report for the
+third), the router's markers after the routed ECO (first and third builds)
+or after detailed routing (second), and cells by origin. The first release
 run failed only the top's slew check (``release_1_0.rst``), and the top with
 double-spaced trunk wires failed only ``levels``, which read a partition
 report that was then out of date.

@@ -222,7 +222,38 @@ Detailed routing ended with no violations, at +103.8 ps and +8.9 ps, with
 6,026 um2 of top cells before the ECO (5,703 um2 in release 1.3's final
 layout). Its tree stage again took the buffer removal back, with sizing
 at +27 ps, and 10,580 of the placer's repair buffers stayed. The routed ECO
-had not ended when this record was written.
+closed every one of its routing calls (none left violations), needed no
+hold repair (+2.7 ps with the partitions' allowance), and ended with no
+router marker. The spare check passes at both levels on this build
+(farthest region cells 19.5 um from a group in the partition and 19.8 um
+at the top), and the placed top uses 40.9% of its own area. Its cells by
+origin, counted on the final DEF without taps and fill, against release
+1.3's final layout:
+
+=========================  ==============  ==============
+top cells (um2)            release 1.3     1.4 third build
+=========================  ==============  ==============
+placer's repair buffers    686.4           1,024.8
+read data gathering        104.4           165.1
+  (remapped logic)
+hold buffers               97.4            132.4
+routed ECO slew buffers    23.0            63.2
+load and slew buffers      140.7           100.3
+spare groups               78.5            87.6
+all others                 4,572.6         4,526.6
+all                        5,703.0         6,100.0
+=========================  ==============  ==============
+
+The top's cells are 7.0% over release 1.3's and 1.4% over the goal of
+6,013 um2, and the rise is in the placer's repair buffers that the tree
+stage keeps. Its cause is in the layout and is not yet mended.
+
+Sign-off's slack and electrical checks alone (``--only slack,electrical``,
+about 10 minutes) passed on this build: 42 and 13 items, setup +106.7 ps at
+SS and hold +2.2 ps at FF, against +57.3 and +8.6 ps in release 1.3. No
+whole sign-off run of the top, and so none of its power, drop, DRC or
+record checks, was made on a 1.4 layout.
+
 
 What failed on the way
 ----------------------
@@ -247,7 +278,8 @@ What was not run
 - The release run: ``make signoff`` on a clean checkout of a record
   commit was not started, because the top's working build was not ready
   for a record early enough in the session for the run to end in it.
-- On release 1.4's layouts: the view checks, SDC views, the flat clock
+- On release 1.4's layouts: the top's whole sign-off run (power, drop, DRC,
+  LVS, goals and the record), the view checks, SDC views, the flat clock
   report and trunk latency, flat timing, the scan shift, the view arcs, the
   top's cells table and the power tables. The hand-off views of both
   levels were written by the layout stages, but not checked.
