@@ -154,7 +154,8 @@ the last core reset, and fewer than 8 writes are waiting for their B.
 ``wready`` is high when the port runs, an accepted write still has beats to
 take, and the stream FIFO has room (or the beats are being discarded). A port
 takes one beat every ``clk_strm`` cycle at stream clocks up to 600 MHz, for
-writes of any length, while its ring of 32 lines has room.
+writes of two or more beats (one-beat writes are held back by the limit of 8
+writes waiting for their B), while its ring of 32 lines has room.
 
 Beats and errors
 ~~~~~~~~~~~~~~~~
