@@ -112,6 +112,8 @@ module iocb_commit_sched #(
   logic [7:0]            conflict_q;
   logic [7:0]            full_q;
   logic [7:0]            home_q;
+  logic [6:0]            home_hn0_q;
+  logic [6:0]            home_hn1_q;
   logic [7:0][7:0]       ahead_q;
 
   // Stage B
@@ -319,6 +321,8 @@ module iocb_commit_sched #(
     if (!stage_b_q) begin
       full_q <= full;
       home_q <= home;
+      home_hn0_q <= cfg_hn0;
+      home_hn1_q <= cfg_hn1;
       conflict_q <= conflict;
       ahead_q <= ahead;
     end
@@ -453,7 +457,9 @@ module iocb_commit_sched #(
   // no stream is eligible, and the resend's fields are zero while a pick can
   // go, so the flit is their OR and no wide select waits for the credit.
   // A pick goes to the home node that HOME gives for its address, and a
-  // resend to the node that retried it, whatever HOME holds now.
+  // resend to the node that retried it, whatever HOME holds now. The node
+  // IDs are copied in stage A with the address bit, because a configuration
+  // copy landing between the stages would otherwise mix two values of HOME.
   assign resend_go = resend_valid && request_credit && !pick_now_q;
   assign resend_taken = resend_go;
   assign request_send = request_credit && (pick_now_q || resend_valid);
@@ -472,7 +478,7 @@ module iocb_commit_sched #(
   end
 
   assign request_urgent = (alloc_urgent && pick_open_q) || resend_urgent;
-  assign request_target = ((pick_home ? cfg_hn1 : cfg_hn0) & {7{pick_select_q}})
+  assign request_target = ((pick_home ? home_hn1_q : home_hn0_q) & {7{pick_select_q}})
                           | (resend_target & {7{!pick_select_q}});
   assign request_txn = (free_index & {4{pick_select_q}}) | (resend_index & {4{!pick_select_q}});
   assign request_full = (alloc_full && pick_open_q) || resend_full;
