@@ -268,8 +268,9 @@ bits       field          value
 [3:0]      QoS            15 for a line that is urgent at its pick (the core time of the
                           pick's first stage, two core cycles before the request
                           flit), 8 otherwise; revision B: 15 on a resend
-[10:4]     TgtID          HOME.HN0 or HOME.HN1, chosen by address bit HOME.BIT;
-                          on a resend the SrcID of its RetryAck
+[10:4]     TgtID          HOME.HN0 or HOME.HN1, chosen by address bit HOME.BIT,
+                          all three from the value of HOME in force in the pick's
+                          first stage; on a resend the SrcID of its RetryAck
 [17:11]    SrcID          NODE.ID
 [25:18]    TxnID          tracker entry, 0 to 15
 [32:26]    ReturnNID      0

@@ -115,7 +115,8 @@ A      For each stream the candidate is compared with the 16 tracker
        (deadline minus core time), which is formed when the copies are taken.
        The candidate is the head copy, or the next copy when the head was
        popped and the copy has not caught up, chosen at that same time.
-       Results are registered.
+       Results are registered, with HOME's address bit applied and a copy
+       of its two node IDs, so a request uses one value of HOME.
 B      The winner is chosen (urgent by least slack, else round-robin), the
        tracker entry is written, the request flit is formed and the pop is
        registered.
