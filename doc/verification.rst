@@ -18,7 +18,7 @@ file                           contents
                                accepted beats, writes owed a B, fences, the
                                home nodes' memory, line checks and the final
                                comparison
-``tb/iocb_tb.sv``              clocks, resets, monitors and the fifteen tests
+``tb/iocb_tb.sv``              clocks, resets, monitors and the sixteen tests
 ``tb/iocb_tb_axi_master.sv``   AXI4 write master of one stream
 ``tb/iocb_tb_apb_master.sv``   APB4 master
 ``tb/iocb_tb_chi_home.sv``     CHI link partner with HN0 and HN1, their
@@ -224,9 +224,9 @@ the APB master, so that both judge the same edge in every simulator.
 Runs
 ----
 
-The sign-off bench has these twelve runs, the most that sign-off runs. Four of
+The sign-off bench has these twelve runs, the most that sign-off runs. Five of
 them carry a second test after a full reset, which returns the bench's settings
-to their defaults. Each of the fifteen tests also runs alone by its name
+to their defaults. Each of the sixteen tests also runs alone by its name
 (``+test=plane_order``, for example). ``+period_ns`` is added last by the
 sign-off command.
 
@@ -308,6 +308,20 @@ plusargs                  drives and checks                             findings
                           change through the copy, RXSACTIVE, the
                           receive link taken down and up, traffic with
                           ``test_mode`` holding every gate open
+``home_switch``           second test of ``+test=apb``, after every
+                          reset. All eight streams run at 600 MHz,
+                          mostly whole lines back to back, and address
+                          bits 12, 13 and 20 change from write to
+                          write. HOME is written 32 times between the
+                          defaults and HN0 0x21, HN1 0x22, BIT 13, and
+                          then twelve 80 ns ``presetn`` pulses alone
+                          return it from HN0 0x31, HN1 0x32, BIT 20,
+                          each followed by a rewrite. A first request
+                          may go by the old or the new value for 20 ns
+                          and three core cycles after a write, or for
+                          60 ns and three core cycles after the
+                          release, and by the current value at any
+                          other time, never by a mix of two
 ``+test=reset_alone``     in mid traffic: stream 3 reset, stream 6 at   DR-2, DR-3,
                           100 MHz reset, core reset with an APB read    DR-9
                           waiting across it, core reset with an APB
