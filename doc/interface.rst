@@ -486,9 +486,10 @@ APB reset
 ~~~~~~~~~
 
 ``presetn`` returns the registers to their defaults. The core keeps its copy of
-the configuration until the defaults have been copied after release. A copy in
-progress at the reset is completed against the old acknowledge before a new
-one starts.
+the configuration until the defaults have been copied after release, which
+puts them in force in the core within five ``pclk`` cycles and four core cycles
+of the release. A copy in progress at the reset is completed against the old
+acknowledge before a new one starts.
 
 Configuration copy
 ~~~~~~~~~~~~~~~~~~

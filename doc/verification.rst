@@ -146,8 +146,10 @@ Checks
 =============================  ================================================
 check                          rule
 =============================  ================================================
-request flit                   every field of the interface's table, TgtID by
-                               HOME.BIT, SrcID from NODE.ID, AllowRetry and
+request flit                   every field of the interface's table, TgtID of
+                               a first request by one value of HOME (the old
+                               or the new one in the window after a change),
+                               SrcID from NODE.ID, AllowRetry and
                                PCrdType on first sends and resends, and the
                                QoS of a resend by revision (see `Revisions`_)
 resend                         only after a RetryAck, with a PCrdGrant of the
@@ -511,6 +513,13 @@ when the beat also goes, so the line is written as before. Survivor 91 lets a
 line close by idle time while a beat of its plane waits in the compare
 stage, which closes it at most two core cycles early on a boundary that no
 stream can time. They stay as weaknesses of the checks.
+
+The HOME check of ``home_switch`` allows the new value from the completion of
+its write, so a core that took a value too early would pass. The bench's pclk
+is almost exactly nine core cycles, so a change lands at either phase of the
+two-cycle pick but at nearly one phase within a core cycle. NODE.ID and the
+other registers are not written under traffic. These stay as weaknesses of the
+checks.
 
 Scan shift
 ~~~~~~~~~~
