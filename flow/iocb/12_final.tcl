@@ -2,7 +2,7 @@
 set corners {slow fast}
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] platform.tcl]
-load_stage 11_1_eco
+load_stage 11_2_clean
 
 filler_placement $fill_cells
 global_connect

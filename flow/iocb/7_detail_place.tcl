@@ -242,9 +242,20 @@ foreach port {scan_en test_mode} {
 # repair_design passes over nets that case analysis holds, and scan_en and
 # test_mode reach all eight partitions across the die. They are freed for
 # the repair, so that their long nets get buffers too.
+#
+# The SRAMs' read outputs are left to the later stages. Buffered here for
+# length alone, their nets took 2,554 buffers along the strip above the
+# partitions and in the SRAM pin channels, which the tree stage's setup
+# repair took out in one build and kept in the next, where the routed ECO
+# then could not close. The macro drives 0.5 pF within its own slew limit,
+# and the routed ECO buffers the nets that its real wires put over the limit.
 unset_case_analysis [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
+set sram_read_nets [get_nets -of_objects \
+  [get_pins -of_objects [get_cells -filter "ref_name == $sram_cell" *] -filter "direction == output"]]
+set_dont_touch $sram_read_nets
 repair_design
+unset_dont_touch $sram_read_nets
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 detailed_placement
 improve_placement

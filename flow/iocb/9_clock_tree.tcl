@@ -419,7 +419,11 @@ set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+set sram_read_nets [get_nets -of_objects \
+  [get_pins -of_objects [get_cells -filter "ref_name == $sram_cell" *] -filter "direction == output"]]
+set_dont_touch $sram_read_nets
 repair_design
+unset_dont_touch $sram_read_nets
 repair_timing -setup -skip_buffering
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
