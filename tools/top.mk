@@ -4,7 +4,7 @@ GATESYN := gatesyn
 LAYPNR := laypnr -threads $(THREADS) -no_init -no_splash -exit
 IOCB_PORT_GDS ?= build/iocb_port/11_final.gds
 TOP_STAGES := 1_floorplan 2_macro_place 3_pin_place 4_tapcell 5_power_grid \
-  6_global_place 7_detail_place 9_clock_tree 10_global_route 11_route 11_1_eco 12_final
+  6_global_place 7_detail_place 9_clock_tree 10_global_route 11_route 11_1_eco 11_2_clean 12_final
 
 # Synthesis with the partition as a black box
 # Its slow view gives the partition's pin timing when it exists; CI
@@ -37,7 +37,8 @@ $(eval $(call top_stage,9_clock_tree,$(RESULTS_DIR)/7_detail_place.odb))
 $(eval $(call top_stage,10_global_route,$(RESULTS_DIR)/9_clock_tree.odb))
 $(eval $(call top_stage,11_route,$(RESULTS_DIR)/10_global_route.odb))
 $(eval $(call top_stage,11_1_eco,$(RESULTS_DIR)/11_route.odb))
-$(eval $(call top_stage,12_final,$(RESULTS_DIR)/11_1_eco.odb $(IOCB_PORT_GDS)))
+$(eval $(call top_stage,11_2_clean,$(RESULTS_DIR)/11_1_eco.odb))
+$(eval $(call top_stage,12_final,$(RESULTS_DIR)/11_2_clean.odb $(IOCB_PORT_GDS)))
 
 # Hand-off views of the routed top, one session a corner, each corner's
 # view through the partition's view of that corner. The slow session also
