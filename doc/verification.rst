@@ -321,7 +321,7 @@ plusargs                  drives and checks                             findings
                           each followed by a rewrite. A first request
                           may go by the old or the new value for 20 ns
                           and three core cycles after a write, or for
-                          60 ns and three core cycles after the
+                          50 ns and seven core cycles after the
                           release, and by the current value at any
                           other time, never by a mix of two
 ``+test=reset_alone``     in mid traffic: stream 3 reset, stream 6 at   DR-2, DR-3,
