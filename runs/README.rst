@@ -51,6 +51,9 @@ top, 1.4 third build       final      +103.8  0     +2.9     14        0    6,10
 top, placer repair later   tree       +82.4   0     +10.0    n/a       n/a  5,369      ``rtl_repairs.rst``
 port, RTL repairs          signed     +29.6   0     +9.4     6         0    3,943      ``rtl_repairs.rst``
 top, RTL repairs           signed     +123.1  0     +2.8     33        0    5,434      ``rtl_repairs.rst``
+top, HOME copy, 1st build  ECO        +118.6  0     +10.0    68        852  n/a        ``home_target.rst``
+top, SRAM read nets held   final      +99.4   0     +5.1     5         0    n/a        ``home_target.rst``
+port, HOME copy            signed     +29.6   0     +9.4     6         0    3,943      ``home_target.rst``
 =========================  =========  ======  ====  =======  ========  ===  =========  ==============================
 
 From the partition's corner clock pin on, overflow is the global router's
@@ -97,6 +100,14 @@ The row with the placer's repair left until after detailed placement gives
 the tree stage's report on the partition of the time (5008dba's RTL), before
 any routing, and its cells by origin. The rows of the RTL repairs are whole sign-off runs with ``--record``
 on one layout of each level.
+
+The HOME copy's first top build gives the global routing stage's slack and
+overflow and the markers after the routed ECO's fourth slew round, where it
+was stopped. The build with the SRAM read nets held out of repair gives the
+final stage's slack with the first form of the clean stage; its sign-off run
+failed the electrical check on one net and was stopped in its DRC check.
+The partition's row is a whole sign-off run with ``--record`` on the same
+layout as the RTL repairs' with the bench of ba97e6b.
 
 ``signoff.csv`` holds the figures of the last recorded sign-off run of each
 level, which sign-off's record check compares against.

@@ -1,0 +1,86 @@
+HOME copied in one stage
+========================
+
+A first request's TgtID could mix two values of HOME. The scheduler read
+HOME.BIT in the pick's stage A and HOME.HN0 and HOME.HN1 in stage B, so a
+configuration copy that landed between the two stages (a HOME write, or
+``presetn`` alone returning HOME to its defaults) combined the bit of one
+value with the node IDs of the other. With HOME going from its defaults to
+HN0 0x21, HN1 0x22, BIT 13 under full traffic, a line with bit 12 set and
+bit 13 clear went to 0x22, where the old value names 0x11 and the new one
+0x21.
+
+Fix and test
+------------
+
+The scheduler now copies both node IDs at the edge that ends stage A, with
+the home flags (acf6537, 14 flip-flops), so a first request uses the one
+value of HOME in force in its pick's stage A. The other configuration fields
+are each read in one stage only: class and window in stage A, NODE.ID in the
+flit, the budget with the time in the partition's deadline stamp, and
+FLUSH.IDLE in the idle compare. The partition's netlist did not change.
+
+The bench's ``home_switch`` test (second test of ``+test=apb``) writes HOME
+32 times between two values that differ in HN0, HN1 and BIT while all eight
+streams write at 600 MHz, then returns HOME to its defaults by twelve
+``presetn`` pulses alone, and checks every first request against the values
+that the core may use. On the scheduler before the fix (d229464), seed 1::
+
+  ERROR first request to 14e367a2c0 has TgtID 11, expected 22 (HOME HN0 21, HN1 22, BIT 13) or 10 (HOME HN0 10, HN1 11, BIT 12)
+  ERROR first request to 0c2e2ab640 has TgtID 10, expected 31 (HOME HN0 31, HN1 32, BIT 20) or 11 (HOME HN0 10, HN1 11, BIT 12)
+
+Seeds 1, 2 and 3 gave 13, 19 and 17 mixed requests there, and none after
+the fix, where the run reports 56 changes of HOME under traffic with 391
+first requests at which a mix would have shown.
+
+Top layout
+----------
+
+The top was laid out again from synthesis on main's outline. The first
+build routed with 6 violations left after 22 minutes of detailed routing,
+and its routed ECO could not close: each routing call of its slew rounds
+ended with 800 to 1,045 violations, most of them end-of-line rules and
+shorts at the pin edges of u_ram2 to u_ram5 (x = 246 to 250 um and 437 to
+445 um, y = 86 to 98 um). It was stopped in its fifth slew round.
+
+Its cells gave the cause. The placement repair had buffered 2,554 SRAM
+read nets for length, in chains of up to ten buffers along the strip above
+the partitions, where the read data registers of the outer streams stand up
+to 240 um from their SRAM::
+
+  build              SRAM read nets unbuffered   buffers on them   max_length buffers in the band
+  RTL repairs        2,028 of 2,048              23                227
+  first HOME build   1,576 of 2,048              2,554             2,648
+
+In the RTL repairs' build the tree stage's setup repair had taken 4,561
+buffers out again. Here it took its buffer removal back and kept them. The
+SRAM drives 0.5 pF within its own slew limit, and the signed-off build
+carried these nets unbuffered, so the placement stage and the tree stage
+now leave the SRAM read nets out of their electrical repair, and the routed
+ECO buffers those that the real wires put over the slew limit.
+
+With that change (ae56374) global routing left 5 gcell edges over capacity
+(the first build 68) and 12% of the die asking for more than detailed
+routing can fill (13%), and detailed routing ended with no violation. The
+routed ECO's first slew round buffered 476 nets and rerouted 1,104, and its
+calls left 1, then 33 to 34, and at the end 69 markers, again at the pin
+edges of u_ram2, u_ram4 and u_ram5 (M6 and M4 shorts, end-of-line rules).
+The same markers stayed from call to call, because each call reroutes only
+the nets of the cells that it changed. A new stage (``11_2_clean``) takes
+the wires off every net that a marker names and routes them again: its
+first round rerouted 66 nets and left no marker, in 8 minutes with the
+final stage, and a second build from the floorplan (``make signoff``
+rebuilt the top after the partition's views were written again) gave the
+same layout and picture.
+
+Sign-off's electrical check then failed on one net, a read data register's
+output that the stage's global routing had moved with its neighbours::
+
+  fail slew/func/SS: 3 pins over; worst remap84480/C 0.3956 ns (at most 0.32), u_line_store.row_data_q[1924]$_DFF_P_/SI 0.3769 ns (at most 0.32)
+
+Its route ran 150 um up over u_ram5 from a register 40 um from its load.
+The run was stopped in its DRC check, and the stage now also measures slew
+after each round and repairs every net over the routed ECO's share of the
+limit as the ECO does (a stronger driver, or a buffer halfway to the loads
+for the scan flops, which have no stronger drive allowed).
+
