@@ -46,7 +46,10 @@ proc slew_nets {} {
   return $nets
 }
 
-# The next drive of the same kind and threshold, as in the routed ECO
+# The next drive of the same kind and threshold, as in the routed ECO, but
+# with the scan flops free to take one. The flow bars SDF* so that no repair
+# swaps a register's kind; a stronger drive of the same kind keeps its pins
+# and its chain.
 proc stronger {master} {
   if {![regexp {^(.+?)x(\d+)(f?)_ASAP7_75t_(\w+)$} [$master getName] -> kind drive fast vt]} {
     return ""
@@ -60,7 +63,7 @@ proc stronger {master} {
       if {[llength [$other getMTerms]] != [llength [$master getMTerms]]} continue
       set barred 0
       foreach pattern $::dont_use {
-        if {[string match $pattern [$other getName]]} {
+        if {[string match $pattern [$other getName]] && ![string match SDFH* [$other getName]]} {
           set barred 1
         }
       }
@@ -74,24 +77,30 @@ proc stronger {master} {
 
 # The ECO's routing calls reroute only the nets of the cells that they
 # changed, and around the SRAMs' pin edges their last markers stayed put
-# from call to call, between wires that none of them was free to move. Each
+# from call to call, between wires that none of them was free to move. A
 # round here takes the wires off every net that a marker names and routes
 # them again with all their neighbours in place. The global router moves
 # some neighbours too, and in the first build of this stage one of them, a
 # read data register's output, came back 150 um long over u_ram5 at 377 ps
-# of slew in sign-off. So each round also repairs every net over the routed
-# ECO's share of the limit, and routes the nets of the cells that it changed.
-set clean_rounds 4
+# of slew in sign-off. So once no marker is left, a round repairs every net
+# over the routed ECO's share of the limit and routes the nets of the cells
+# that it changed, and the rounds go on until neither is left. Edits on a
+# layout with markers made new ones in the congested band faster than the
+# router cleared them.
+set clean_rounds 8
 for {set round 1} {$round <= $clean_rounds} {incr round} {
   drt::check_drc -output_file $reports/clean_$round.rpt
   set names [marked_nets $reports/clean_$round.rpt]
   set slow_nets [slew_nets]
   puts "clean round $round: [llength $names] nets named by markers, [dict size $slow_nets] nets over the slew share"
   if {[llength $names] == 0 && [dict size $slow_nets] == 0} break
+  if {[llength $names] > 0} {
+    set slow_nets [dict create]
+  }
 
   # Stronger drivers, or a buffer halfway to the loads where the driver has
-  # no stronger drive of its kind (the scan flops), as in the routed ECO.
-  # New and resized cells are legalized around the others.
+  # no stronger drive of its kind, as in the routed ECO. New and resized
+  # cells are legalized around the others.
   set before [dict create]
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
