@@ -84,3 +84,24 @@ after each round and repairs every net over the routed ECO's share of the
 limit as the ECO does (a stronger driver, or a buffer halfway to the loads
 for the scan flops, which have no stronger drive allowed).
 
+That second form (97a4d28) repaired slew in the same rounds as markers.
+Its first round rerouted the 66 marked nets and left no marker but 14 nets
+over the share, and the halfway buffers that followed, in the congested
+band, left 4, 3 and then 12 markers after the next rounds, with one net
+still over the share at the end. The layout was not signed off.
+
+The third form (8f68b5f) reroutes marked nets while any marker is left and
+repairs slew only on a marker-free layout, and lets a scan flop take a
+stronger drive of its own kind. Its second round made 13 drivers stronger
+and put in one buffer, and its routing call left 28 markers; its third
+round rerouted the 44 nets that they named.
+
+Not run on the HOME repair's top: a whole sign-off run on a layout of the
+mended stage, and the project's scripts on it (floorplan, views, clock
+report, flat timing, scan shift, spares, top cells, view arcs, power
+tables). The reset runs from random starts, the bench at revision A and
+revision B's checks on revision A pass on the new sources. The read data
+registers of streams 0, 1, 6 and 7 stand 150 to 176 um (median) from their
+SRAMs, in this layout and in the signed-off layout of the RTL repairs,
+where the specification places them beside the SRAM; this is listed and
+was not changed.
