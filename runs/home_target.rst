@@ -92,16 +92,46 @@ still over the share at the end. The layout was not signed off.
 
 The third form (8f68b5f) reroutes marked nets while any marker is left and
 repairs slew only on a marker-free layout, and lets a scan flop take a
-stronger drive of its own kind. Its second round made 13 drivers stronger
-and put in one buffer, and its routing call left 28 markers; its third
-round rerouted the 44 nets that they named.
+stronger drive of its own kind. It closed in eight rounds and 76 minutes
+from the routed ECO, with 28 drivers made stronger and 3 buffers added::
 
-Not run on the HOME repair's top: a whole sign-off run on a layout of the
-mended stage, and the project's scripts on it (floorplan, views, clock
-report, flat timing, scan shift, spares, top cells, view arcs, power
-tables). The reset runs from random starts, the bench at revision A and
-revision B's checks on revision A pass on the new sources. The read data
-registers of streams 0, 1, 6 and 7 stand 150 to 176 um (median) from their
-SRAMs, in this layout and in the signed-off layout of the RTL repairs,
-where the specification places them beside the SRAM; this is listed and
-was not changed.
+  clean round 1: 66 nets named by markers, 0 nets over the slew share
+  clean round 2: 0 nets named by markers, 14 nets over the slew share
+  clean round 3: 44 nets named by markers, 4 nets over the slew share
+  clean round 4: 0 nets named by markers, 9 nets over the slew share
+  clean round 8: 0 nets named by markers, 1 nets over the slew share
+  clean: 0 nets over the slew share at the end
+
+Its final stage read setup +103.0 ps and hold +5.1 ps. The first sign-off
+run on it failed the electrical check only on the two pending rows of the
+earlier miss, which no pin broke any more (worst slew 252 ps), so the rows
+were removed and the run repeated.
+
+Sign-off
+--------
+
+The whole sign-off run with ``--record`` on this layout (sources of 8f68b5f
+with the pending rows of 9a11d0d removed) had passed every check it had
+reached when this was written: lock, size, structure, design, equivalence,
+crossings, rtl, bench, placement, coverage, grid, gate-level simulation,
+parasitics, electrical, slack, corners, macros, power, mutants, lvs,
+routing and ir. Its exceptions, constraints, clocks, sdc, drc and goals
+checks had not finished.
+
+The project's scripts on this layout: the clock report passes (regional
+gates 59 to 168 ps from the root on sign-off's parasitics, clk_core
+insertion 427.7 ps and skew 69.4 ps flat, 96.1% of its registers behind a
+gate, SLVT 0.8% of cells, stream clocks at most 182.1 ps and 9.6 ps), flat
+timing is met (+32.2 ps setup at SS, +5.1 ps hold at FF), the scan shift
+passes on every chain and its broken case fails, the spare check passes at
+both levels and its broken cases fail, the floorplan check fails on the
+top's listed utilization alone (38.8% at placement), and the reset runs from
+random starts, the bench at revision A and revision B's checks on revision
+A pass. Not run on this layout: the top's hand-off views and their checks
+(views, SDC views, view arcs), the top's cells by origin and the power
+tables, and ``make signoff`` on a clean checkout.
+
+The read data registers of streams 0, 1, 6 and 7 stand 150 to 176 um
+(median) from their SRAMs, in this layout and in the signed-off layout of
+the RTL repairs, where the specification places them beside the SRAM. This
+is listed and was not changed.
