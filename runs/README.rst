@@ -54,6 +54,7 @@ top, RTL repairs           signed     +123.1  0     +2.8     33        0    5,43
 top, HOME copy, 1st build  ECO        +118.6  0     +10.0    68        852  n/a        ``home_target.rst``
 top, SRAM read nets held   final      +99.4   0     +5.1     5         0    n/a        ``home_target.rst``
 port, HOME copy            signed     +29.6   0     +9.4     6         0    3,943      ``home_target.rst``
+top, HOME copy             signed     +117.1  0     +3.9     5         0    5,491      ``home_target.rst``
 =========================  =========  ======  ====  =======  ========  ===  =========  ==============================
 
 From the partition's corner clock pin on, overflow is the global router's

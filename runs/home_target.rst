@@ -110,13 +110,28 @@ were removed and the run repeated.
 Sign-off
 --------
 
-The whole sign-off run with ``--record`` on this layout (sources of 8f68b5f
-with the pending rows of 9a11d0d removed) had passed every check it had
-reached when this was written: lock, size, structure, design, equivalence,
-crossings, rtl, bench, placement, coverage, grid, gate-level simulation,
-parasitics, electrical, slack, corners, macros, power, mutants, lvs,
-routing and ir. Its exceptions, constraints, clocks, sdc, drc and goals
-checks had not finished.
+The whole sign-off run with ``--record`` on this layout (sources of fb6acda,
+where the pending rows of 9a11d0d are removed)::
+
+  SIGNOFF OPEN iocb (not signed off): 28 passed; open: goals; not applicable: frozen, antenna, rebuilt, faults, record
+  fail combinational_power_mw: 4.154 (at most 3.947)
+
+=====================================  ====================  ====================
+figure                                 RTL repairs           HOME repair
+=====================================  ====================  ====================
+top setup / hold                       +123.1 / +2.8 ps      +117.1 / +3.9 ps
+top cell area                          5,434 um2             5,491 um2
+top logic group (goal 3.947 mW)        3.992 mW              4.154 mW
+top register / clock groups            5.096 / 2.890 mW      5.154 / 2.939 mW
+top drop (share 2.0%)                  1.29%                 1.44%
+mutants, all / control                 26 of 30 / 18 of 20   26 of 30 / 18 of 20
+coverage, lines / branches             99.8 / 99.8%          99.8 / 99.8%
+=====================================  ====================  ====================
+
+Every check passes but the logic group's goal, listed since release 1.3,
+which rose by 4.1% over the RTL repairs' build. That rise was not traced.
+The partition's run with the same bench is SIGNOFF PASS with unchanged
+figures.
 
 The project's scripts on this layout: the clock report passes (regional
 gates 59 to 168 ps from the root on sign-off's parasitics, clk_core

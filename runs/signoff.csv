@@ -1,19 +1,19 @@
 name,figure,value
 iocb,bench_commit_cycles_per_line,2
 iocb,bench_port_cycles_per_beat,1
-iocb,cell_area_um2,5434.49
+iocb,cell_area_um2,5490.87
 iocb,core_area_um2,97513.5
 iocb,die_area_um2,99335.6
 iocb,excepted_endpoints,1144
 iocb,exceptions,16
-iocb,hold_slack_ns,0.00276
+iocb,hold_slack_ns,0.003854
 iocb,max_delays_ns,1.111
 iocb,period_ns,1.111
-iocb,power_mw,79.6028
-iocb,setup_slack_ns,0.12312
-iocb,synth_cells,25733
-iocb,timed_endpoints,35248
-iocb,wire_length_um,1.10144e+06
+iocb,power_mw,79.8293
+iocb,setup_slack_ns,0.11705
+iocb,synth_cells,25747
+iocb,timed_endpoints,35304
+iocb,wire_length_um,1.07677e+06
 iocb_port,bench_commit_cycles_per_line,2
 iocb_port,bench_port_cycles_per_beat,1
 iocb_port,cell_area_um2,3943.22
