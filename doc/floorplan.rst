@@ -6,9 +6,8 @@ The top ``iocb`` is a long, low die. Its eight partitions (``u_port0`` to
 half and 4 to 7 in the east half, with a column of top logic between
 ``u_port3`` and ``u_port4`` that carries the CHI port down to its pins. A thin
 strip of top logic under the row holds the port buffers. Above the row, the
-SRAM band holds the eight line store SRAMs, each above its own partition, with
-the read registers beside them and the scheduler, tracker and register file in
-the free stretch at its centre.
+SRAM band holds the eight line store SRAMs, each above its own partition, and
+the scheduler, tracker and register file in the free stretch at its centre.
 
 The scripts are in ``flow/iocb/``, one file a stage, with every size and
 margin in ``flow/iocb/settings.tcl``. The die is not typed in anywhere: the
@@ -127,17 +126,45 @@ stream 0 and 1:
    pin channel   71.29 to  97.21    21.6 um of rows after the keep-outs
    u_ram1 (R0)   97.21 to 130.46    pins on its west edge
 
-The channel holds the read registers and the row write logic of both SRAMs,
-and the partitions' row write wires come up into it. The router reached every
-pin of a mirrored pair with 8 um between the pin edges (SRAM pin access
-trial, in the run records). At 12.96 um the router's estimate put the
-channels at 162% of capacity once the partitions' wires came in, so the
-channel was 21.6 um up to release 1.3. On release 1.4's narrower partitions
-more of each partition's line store pins lie under its SRAM, and the first
-1.4 layout left 63 routing markers at the lower corners of u_ram2 after the
-routed ECO. In a trial on that placement a channel of 25.92 um took the
-global router's overflow from 21 gcell edges to 2 (``runs/release_1_4.rst``),
-so the channel is 25.92 um from release 1.4 on.
+The partitions' row write wires come up into the channel to the SRAMs' pins.
+The router reached every pin of a mirrored pair with 8 um between the pin
+edges (SRAM pin access trial, in the run records). At 12.96 um the router's
+estimate put the channels at 162% of capacity once the partitions' wires came
+in, so the channel was 21.6 um up to release 1.3. On release 1.4's narrower
+partitions more of each partition's line store pins lie under its SRAM, and
+the first 1.4 layout left 63 routing markers at the lower corners of u_ram2
+after the routed ECO. In a trial on that placement a channel of 25.92 um took
+the global router's overflow from 21 gcell edges to 2
+(``runs/release_1_4.rst``), so the channel is 25.92 um from release 1.4 on.
+
+The read data registers are not held to their SRAMs, and the placer puts
+those of the outer pairs towards the collection register at the centre. In
+the layout that main holds (the HOME repair's, ``runs/home_target.rst``),
+streams 0 and 1 have theirs around u_ram2 and streams 6 and 7 around u_ram5,
+in the inner pairs' pin channels, in the gaps on the outer side of those
+pairs and in the rows under the SRAMs. The distances below are the median
+over each SRAM's 256 registers, from the final DEF, of the distance to the
+SRAM's pin edge (across it in x, and in y outside the SRAM's extent).
+Sign-off's setup is met with them there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - streams
+     - where the read data registers stand
+     - median distance to the SRAM's pin edge
+   * - 0 and 1
+     - around u_ram2
+     - 157 and 150 um
+   * - 2 and 3
+     - their own channel
+     - 8 and 14 um
+   * - 4 and 5
+     - their own channel
+     - 10 and 17 um
+   * - 6 and 7
+     - around u_ram5
+     - 151 and 176 um
 
 Between u_ram3 and u_ram4 the band has about 103 um free over the CHI column
 and the inner ends of partitions 3 and 4. The placer puts the register file

@@ -147,15 +147,17 @@ AXI4 stream port behaviour
 Acceptance
 ~~~~~~~~~~
 
-A write is accepted on AW and then its beats on W. A write's beats are taken
-only after the cycle of its AW handshake, in AW order. ``awready`` is high when the
-port runs (see `Resets`_), the configuration has been copied to the core since
-the last core reset, and fewer than 8 writes are waiting for their B.
-``wready`` is high when the port runs, an accepted write still has beats to
-take, and the stream FIFO has room (or the beats are being discarded). A port
-takes one beat every ``clk_strm`` cycle at stream clocks up to 600 MHz, for
-writes of two or more beats (one-beat writes are held back by the limit of 8
-writes waiting for their B), while its ring of 32 lines has room.
+A write is accepted on AW and then its beats on W, in AW order. ``awready``
+is high when the port runs (see `Resets`_), the configuration has been copied
+to the core since the last core reset, and fewer than 8 writes are waiting for
+their B. ``wready`` is high when the port runs, a write accepted two or more
+cycles earlier still has beats to take, and the stream FIFO has room (or the
+beats are being discarded). On an idle port, a write whose AW is taken at the
+edge that ends cycle 0 has ``wready`` low in cycle 1, and its first beat is
+taken in cycle 2 at the earliest. A port takes one beat every ``clk_strm``
+cycle at stream clocks up to 600 MHz, for writes of two or more beats
+(one-beat writes are held back by the limit of 8 writes waiting for their B),
+while its ring of 32 lines has room.
 
 Beats and errors
 ~~~~~~~~~~~~~~~~

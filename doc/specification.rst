@@ -84,8 +84,8 @@ unit                          clock      work
 ============================  =========  ======================================
 ``iocb_line_ram`` (8)         core       SRAM wrapper
 ``iocb_line_store``           core       read-first port arbiter per SRAM, row
-                                         write tags and acknowledges, read data
-                                         registers beside each SRAM
+                                         write tags and acknowledges, a read
+                                         data register per SRAM
 ``iocb_commit_sched``         core       offer copies, two-stage pick
 ``iocb_tracker``              core       16 outstanding writes, protocol credits
                                          per retrying node and type, 16 held
@@ -143,7 +143,7 @@ cycle  where                  work
 2      top band               row address and read enable driven to the
                               stream's SRAM, captured by the SRAM
 3      top band               SRAM read (218 ps typical), data registered
-                              beside the SRAM
+                              in the SRAM's read data register
 4      band to CHI column     AND-OR collection of the eight read buses,
                               registered
 5      CHI column, south      flit formed, output register
@@ -234,11 +234,11 @@ port                     dir    width       description
 =======================  =====  ==========  ===================================
 
 The line store (``iocb_line_store``) owns the eight SRAM wrappers, the row
-write tags and acknowledges, the read data registers beside each SRAM and the
+write tags and acknowledges, a read data register for each SRAM and the
 collection register. A row write of stream ``s`` is acknowledged in a cycle in
 which ``read_enable[s]`` is low and the line store gate is open. ``read_enable``
 is visible in cycle 2 of the read path, the SRAM captures it at the end of that
-cycle, the register beside the SRAM loads at the end of cycle 3 and the
+cycle, the SRAM's read data register loads at the end of cycle 3 and the
 collection register at the end of cycle 4, so ``read_data`` is valid in cycle 5.
 
 A gate stays open for one edge after its enable register falls, because the
@@ -399,7 +399,7 @@ trial. Delay buffers ahead of each pair's buffer are set
 from the placed estimates, and the routed ECO then chooses each one's
 threshold (SLVT, LVT or RVT, one footprint) from the routed arrivals.
 
-The read data registers beside each SRAM take the SRAM's own branch. Their
+Each SRAM's read data registers take the SRAM's own branch. Their
 slice gates hang on the SRAM line at the pair's buffer, behind one buffer for
 the row (``clock_store_row0`` to ``7``), ahead of the SRAMs' delay, and the
 row waits there for the partitions' leaves like a top region. The SRAM's
@@ -476,7 +476,7 @@ SRAM read data register, per   store region            128     a read of this SR
 A bank has no enable left besides its gate, so ``scan_en``, not
 ``test_mode``, holds a bank gate open: in shift every bank loads on every
 edge, and in capture the gate follows its own enable, so that scan tests the
-enable. The read data registers beside the SRAMs are cut into 16-bit slices,
+enable. The SRAMs' read data registers are cut into 16-bit slices,
 each with a small tree behind its gate, on the SRAM's own clock branch (Clock
 tree). A gate of 256 flops on the store region's tree took three levels of
 tree and made the region 140 ps later than the partitions' leaves, and a

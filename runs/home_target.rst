@@ -148,5 +148,5 @@ tables, and ``make signoff`` on a clean checkout.
 
 The read data registers of streams 0, 1, 6 and 7 stand 150 to 176 um
 (median) from their SRAMs, in this layout and in the signed-off layout of
-the RTL repairs, where the specification places them beside the SRAM. This
-is listed and was not changed.
+the RTL repairs. Where each SRAM's registers stand is in the floorplan
+document (SRAM band). This is listed and was not changed.
