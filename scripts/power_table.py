@@ -32,6 +32,7 @@ REPAIR = [
     (r"load_slew\d+$", "load and slew buffers"),
     (r"(input|output)\d+$", "port buffers"),
     (r"eco_slew_buffer\d*$", "routed ECO slew buffers"),
+    (r"clean_slew_buffer\d*$", "clean stage slew buffers"),
 ]
 REGIONAL_GATES = {"u_gate.u_icg", "u_gate_ctrl.u_gate_store.u_icg", "u_gate_ctrl.u_gate_sched.u_icg"}
 # Tree leaves, the read data slices' buffers and the routed ECO's clock buffers

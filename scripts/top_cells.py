@@ -243,7 +243,7 @@ def classify(components, ports, nets, before_eco, synth, masters):
 
     classes = {}
 
-    # Macros, taps and fill, spares, the routed ECO
+    # Macros, taps and fill, spares, the routed ECO and clean stage
     for name, master in components.items():
         kind = masters[master]["class"]
         if master == PARTITION:
@@ -268,6 +268,8 @@ def classify(components, ports, nets, before_eco, synth, masters):
                 classes[name] = ("eco", "clock buffers")
             elif re.match(r"hold\d+$", name):
                 classes[name] = ("eco", "hold buffers")
+            elif re.match(r"clean_slew_buffer\d*$", name):
+                classes[name] = ("eco", "clean stage slew buffers")
             else:
                 raise Failure(f"instance {name} ({master}) came after routing under an unknown name")
 
@@ -491,7 +493,7 @@ GROUPS = [
     ("clock", "clock tree"),
     ("hold", "hold buffers"),
     ("timing", "timing repair"),
-    ("eco", "routed ECO"),
+    ("eco", "routed ECO, clean stage"),
     ("spares", "spares"),
 ]
 UNCOUNTED = [("physical", "physical only"), ("macros", "macros")]
@@ -563,7 +565,7 @@ def table(classes, components, masters, synth, before_eco):
 
     lines += ["", RULES if LEVEL is LEVELS["iocb"] else PORT_RULES]
 
-    # Changes of master since synthesis and in the routed ECO
+    # Changes of master since synthesis and after routing
     scan = [0, 0.0]
     resized = [0, 0.0, 0]
     for name, master in components.items():
@@ -590,7 +592,7 @@ def table(classes, components, masters, synth, before_eco):
         ("of them a threshold change alone", f"{resized[2]:,}", ""),
     ]
     if before_eco is not None:
-        notes.append(("cells resized by the routed ECO", f"{eco_resized:,}", ""))
+        notes.append(("cells resized after routing", f"{eco_resized:,}", ""))
     note_width = max(len(note[0]) for note in notes) + 2
     note_rule = "=" * note_width + "  " + "=" * 8 + "  " + "=" * 12
     lines += ["", note_rule,
