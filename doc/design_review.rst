@@ -529,4 +529,4 @@ areas under both goals.
        routed grid.
      - ``make timing`` at the top (early estimate), sign-off's ir check at
        both levels
-     - done: early estimate 1.80 and 2.02%; sign-off's ir check passes at both levels on the layouts with the RTL repairs (0.08% and 1.29%), bumps from the routed grid
+     - done: early estimate 1.80 and 2.02%; sign-off's ir check passes at both levels on the layouts that main holds (0.08% and 1.44%), bumps from the routed grid

@@ -251,18 +251,19 @@ measures both on the placed layouts (``make floorplan-check``).
 =============  ============  ============  ============  ===========
 level          area (um2)    cells (um2)   macros (um2)  utilization
 =============  ============  ============  ============  ===========
-partition      6,199 (core)  3,651         none          58.9%
-top            45,165        6,082         12,449        41.0%
+partition      6,199 (core)  3,669         none          59.2%
+top            45,165        5,062         12,449        38.8%
 =============  ============  ============  ============  ===========
 
-The top misses its 52% target. With unturned SRAMs the band is 53 um high,
-and it runs the full length of the partition row, which the partitions fix
-at 702.6 um of core. The top's own area is then the core's 97,514 um2 less
-eight partitions of 6,543.5 um2, or 45,165 um2, while its SRAMs (12,449 um2)
-and its placed cells (about 6,100 um2) take about 18,500 um2. At 52% they
-would need an own area of about 35,600 um2, which along the row means a band
-about 13.6 um lower. Turned SRAMs would lower it by about 14 um, but the
-specification keeps them unturned, so the miss stands with this reason.
-The figures above are from the first placed layouts on release 1.4's
-outline (``runs/release_1_4.rst``). Release 1.3's outline gave 47.6% in the
-partition and 37.5% at the top.
+The figures are those of the placed layouts that main holds. The top misses
+its 52% target. With unturned SRAMs the band is 53 um high, and it runs the
+full length of the partition row, which the partitions fix at 702.6 um of
+core. The top's own area is then the core's 97,514 um2 less eight partitions
+of 6,543.5 um2, or 45,165 um2, while its SRAMs (12,449 um2) and its placed
+cells (about 5,100 um2) take about 17,500 um2. At 52% they would need an own
+area of about 33,700 um2, which along the row means a band about 16 um
+lower. Turned SRAMs would lower it by about 14 um, which is still short, and
+the specification keeps them unturned, so the miss stands with this reason.
+The first placed layouts on release 1.4's outline gave 58.9% and 41.0%
+(``runs/release_1_4.rst``), and release 1.3's outline 47.6% in the partition
+and 37.5% at the top.

@@ -634,10 +634,11 @@ diff is pessimistic for a setup or hold time and a latest delay, and a
 negative one for an earliest delay.
 
 The table below was read on the release 1.0 layouts (commit 733a6a9), and the
-exception verdicts above on the same layouts. The release 1.3 run wrote the
-same comparison on its own layouts to ``doc/view_arcs.rst``. The figures come
-with the router's parasitics (``11_final.spef`` and ``12_final.spef``), in one run of
-23 s. At FF six port arcs end at another register than at SS, and
+exception verdicts above on the same layouts. ``doc/view_arcs.rst`` holds the
+same comparison on the layouts that main holds, where every port arc agrees
+with flat timing within 1.9 ps. The figures below come with the router's
+parasitics (``11_final.spef`` and ``12_final.spef``), in one run of 23 s. At
+FF six port arcs end at another register than at SS, and
 ``build/view_arcs/view_arcs.rst`` names each.
 
 ===========================  =======================================  =====  =====  ====  =====  =====  ====

@@ -626,15 +626,15 @@ at RTL freeze      about 4,450 um2          87.75 x 92.07       760.536 x 152.01
 release 1.4        3,663 um2 (release 1.3)  80.784 x 81.0       704.808 x 140.94
 =================  =======================  ==================  ===================
 
-The routed top holds 38,802 cells by sign-off's count, which leaves out taps,
-end caps, fill and macros, against 26,219 synthesized and about 15,000 planned
-(``make top-cells`` in the release 1.3 run, held to that run's count).
-Synthesis was already over the plan, and its 25,176 remaining cells (7,654 of
-them the scheduler's logic with its compares against the tracker's entries)
-make up 65% of the count. The growth after synthesis is mostly buffers: 7,561
-from repair (most of them on the long wires inside the top band and on the
-partitions' core-side links), 2,349 at the ports, 1,183 for hold, and the 690
-spare cells.
+The routed top holds 35,586 cells by sign-off's count, which leaves out taps,
+end caps, fill and macros, against 25,747 synthesized and about 15,000 planned
+(``make top-cells`` on the layout that main holds, held to the count of its
+last sign-off run). Synthesis was already over the plan, and its 25,398
+remaining cells (7,682 of them the scheduler's logic with its compares
+against the tracker's entries) make up 71% of the count. The growth after
+synthesis is mostly buffers: 4,378 from repair (most of them on the long wires
+inside the top band and on the partitions' core-side links), 2,417 at the
+ports, 1,390 for hold, 555 after routing, and the 510 spare cells.
 
 .. include:: top_cells.rst
 

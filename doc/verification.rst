@@ -491,7 +491,7 @@ time's reset value inverted. The bench is locked in that release, so they
 stay as weaknesses of its checks (``runs/release_1_3.rst``) and were not
 mended. The last two are of the kinds argued above.
 
-On main's layouts with the RTL repairs the partition's draw catches 30 of 30
+On the layouts that main holds the partition's draw catches 30 of 30
 (100%) and 19 of 20 in control logic. Mutant 102, a fence that no longer seals
 the line register of the third plane, survived a first run and is caught since
 ``plane_order`` fences each plane's line in turn with every plane open. The

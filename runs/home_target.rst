@@ -142,11 +142,60 @@ passes on every chain and its broken case fails, the spare check passes at
 both levels and its broken cases fail, the floorplan check fails on the
 top's listed utilization alone (38.8% at placement), and the reset runs from
 random starts, the bench at revision A and revision B's checks on revision
-A pass. Not run on this layout: the top's hand-off views and their checks
-(views, SDC views, view arcs), the top's cells by origin and the power
-tables, and ``make signoff`` on a clean checkout.
+A pass. ``make signoff`` on a clean checkout was not run.
 
 The read data registers of streams 0, 1, 6 and 7 stand 150 to 176 um
 (median) from their SRAMs, in this layout and in the signed-off layout of
 the RTL repairs. Where each SRAM's registers stand is in the floorplan
 document (SRAM band). This is listed and was not changed.
+
+Hand-off views and tables
+-------------------------
+
+In a later session the top's hand-off views and the tables were made on this
+layout from the same build, with no stage run again: the top's abstract and
+its Liberty views at SS, TT and FF (one session a corner), the top's SDC
+views at SS and FF, then ``make check-views``, ``check-views-broken``,
+``view-arcs``, ``top-cells`` and ``power-tables``, and
+``scripts/hold_classes.py`` on the top's stage DEFs. Every check passes::
+
+  iocb LEF build/iocb/views/iocb.lef: 2451 signal and 2 supply pins on M5 M7 M9, obstructions on LVTN LVTP M1 M2 M3 M4 M5 M6 M7 M8 M9 RVTN RVTP SLVTN SLVTP: PASS (0.1 s)
+  iocb GDS build/iocb/12_final.gds: 203 cells of the netlist hold layout, empty as allowed: fakeram7_64x256: PASS (10.2 s)
+  iocb func build/iocb/views/sdc_ss/iocb.func.sdc: 2429 ports, 8 exceptions, 2496 other constraints, 4828 port slacks, largest slack difference 0.000 ps, worst data port setup / hold 119.6 / 41.2 ps (source 119.6 / 41.2): PASS (82 s)
+  iocb func build/iocb/views/sdc_ff/iocb.func.sdc: 2429 ports, 8 exceptions, 2496 other constraints, 4828 port slacks, largest slack difference 0.000 ps, worst data port setup / hold 315.1 / 7.7 ps (source 315.1 / 7.7): PASS (99 s)
+
+The broken copies of the partition's views and SDC view fail as they must.
+The view arcs agree with flat timing within 1.9 ps on every port arc
+(``doc/view_arcs.rst``).
+
+``scripts/top_cells.py`` stopped at first on the clean stage's three
+buffers (``clean_slew_buffer*``), a name that it did not know, and
+``scripts/power_table.py`` counted them as synthesized logic. Both now class
+them with the routed ECO's buffers. The tables then give:
+
+===============================  ====================  ====================
+figure                           RTL repairs           HOME repair
+===============================  ====================  ====================
+cells by sign-off's count        36,121                35,586
+synthesized cells removed        988                   349
+hold buffers                     1,038                 1,390
+routed ECO slew buffers          40                    552
+cells resized after routing      55                    119
+===============================  ====================  ====================
+
+Of the hold buffers, 512 are on the scheduler's data inputs, added at
+global routing. Of the routed ECO's slew buffers, 280 are on the outputs of
+the read data registers of streams 0, 1, 6 and 7, which stand far from
+their SRAMs. Those 280 take 0.082 mW, and all 552 take 0.379 mW, of the
+logic group's 4.154 mW. The RTL repairs' build had no power table by group,
+so this does not split the group's rise of 0.162 mW any further.
+
+==============================  ======  ==========
+group of the top's own cells     cells  power (mW)
+==============================  ======  ==========
+clock network and gates            479       2.939
+registers                        6,415       5.154
+combinational                   19,959       1.714
+repair buffers                   8,733       2.440
+own cells                       35,586      12.247
+==============================  ======  ==========
